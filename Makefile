@@ -5,7 +5,8 @@ PYTHON ?= python3
 THREADS ?= 8
 export THREADS
 
-.PHONY: all ci unit cases bench-lane bench-cluster early-lane early-cluster check-selftest xprop model signoff clean
+.PHONY: all ci unit cases bench-lane bench-cluster early-lane early-cluster check-selftest xprop model signoff clean \
+	utilization slvt util-selftest
 
 all: ci
 
@@ -20,10 +21,10 @@ cases:
 
 # RTL checks of sign-off, both levels
 bench-lane:
-	signoff run signoff/vpu_lane.toml --only lock,design,bench --out build/ci/lane_bench
+	signoff run signoff/vpu_lane.toml --only lock,design,bench,coverage --out build/ci/lane_bench
 
 bench-cluster:
-	signoff run signoff/vpu_cluster.toml --only lock,design,bench,mutants -j 4 --out build/ci/cluster_bench
+	signoff run signoff/vpu_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/cluster_bench
 
 # constraints and taps before routing
 early-lane: lane-gpl
@@ -46,7 +47,24 @@ xprop:
 	bash tests/xprop/run.sh yosys
 
 # what CI runs
-ci: unit cases bench-lane bench-cluster early-lane early-cluster lane-check check-selftest xprop
+ci: unit cases bench-lane bench-cluster early-lane early-cluster lane-check check-selftest xprop util-selftest
+
+# lane utilization and SLVT share on the final layouts
+OPENROAD ?= openroad
+utilization:
+	@mkdir -p build/util
+	$(OPENROAD) -no_init -no_splash -exit -log build/util/utilization.log signoff/scripts/lane_utilization.tcl
+
+slvt:
+	@mkdir -p build/util
+	$(OPENROAD) -no_init -no_splash -exit -log build/util/slvt.log signoff/scripts/slvt_share.tcl
+
+# both must reject their bad inputs
+util-selftest:
+	@mkdir -p build/util
+	SELF_TEST=1 $(OPENROAD) -no_init -no_splash -exit -log build/util/utilization_selftest.log \
+		signoff/scripts/lane_utilization.tcl
+	SELF_TEST=1 $(OPENROAD) -no_init -no_splash -exit -log build/util/slvt_selftest.log signoff/scripts/slvt_share.tcl
 
 # memory ordering models, outside CI
 model:

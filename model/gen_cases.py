@@ -435,7 +435,7 @@ def case_tail():
     case.areg(0, next_out(0x400))
     case.run_block([op("VSPLAT", vd=22, s=4)], 8191)
     case.run_block([op("VST", vd=22, a=0)], 200)
-    for count in (5, 3):
+    for count in (7, 5, 3):
         limit = vm.max_length(count)
         case.set_nregs(count)
         case.areg(0, next_out(4 * limit + 0x100))
@@ -673,6 +673,30 @@ def case_axi():
     case.areg(0, 0x9800)
     case.areg(1, 0xFF00)
     case.run_block([op("VST", vd=2, a=0), op("VST", vd=3, a=1)], 4)
+    return case
+
+
+# backlog: completions held at the port
+
+def case_backlog():
+    """Eight short blocks behind the register fill, each with one store burst.
+
+    The testbench holds cmp_ready low from the start, so the fill and the
+    first three store blocks fill the completion queue and the fifth FETCH
+    must wait with its store unsent.
+    """
+    case = Case("backlog")
+    rng = Random(0xB1)
+    case.init_registers(rng, 16)
+    case.sreg(1, rng.bits(64))
+    case.sreg(2, 9)
+    for number in range(8):
+        case.areg(0, 0x8000 + 0x100 * number)
+        case.run_block([
+            op("VADDS", vd=number, va=8 + number, s=1, fmt=number % 2),
+            op("VMAC", vd=number, va=number, vb=15, s=2),
+            op("VST", vd=number, a=0),
+        ], 8 + 4 * number)
     return case
 
 
@@ -1059,6 +1083,7 @@ CASE_BUILDERS = {
     "axi": case_axi,
     "tail": case_tail,
     "reset": case_reset,
+    "backlog": case_backlog,
 }
 
 
@@ -1081,7 +1106,9 @@ def compare(generated, committed, names):
                 differences.append(f"{name}/{file}: differs")
     if set(names) == set(CASE_BUILDERS) and committed.is_dir():
         for folder in sorted(committed.iterdir()):
-            if folder.is_dir() and folder.name not in CASE_BUILDERS:
+            # Folders of the other checks' inputs hold none of the bench's files
+            bench_files = [file for file in FILES if (folder / file).exists()]
+            if folder.is_dir() and folder.name not in CASE_BUILDERS and bench_files:
                 differences.append(f"{folder.name}: not a generated case")
     return differences
 

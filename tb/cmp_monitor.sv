@@ -14,6 +14,7 @@ module cmp_monitor #(
 
   // settings written by the testbench
   bit          checking = 1;
+  bit          hold = 0;
   bit          pulse_stalls = 0;
   int          ready_percent = 100;
   logic [31:0] seed = 32'h3;
@@ -81,8 +82,10 @@ module cmp_monitor #(
     end
     received <= count;
 
-    // brief back-pressure when asked for
-    if (pulse_stalls)
+    // back-pressure when asked for
+    if (hold)
+      cmp_ready <= 0;
+    else if (pulse_stalls)
       cmp_ready <= (now % 83) >= 9;
     else if (ready_percent < 100)
       cmp_ready <= (next_random() % 100) < ready_percent;

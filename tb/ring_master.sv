@@ -51,7 +51,9 @@ module ring_master (
   endfunction
 
   // bytes being sent, driven from the clocked block to avoid races with the nodes
-  logic [63:0] transmit = '0;
+  localparam int MAX_LENGTH = 24;
+
+  logic [8*MAX_LENGTH-1:0] transmit = '0;
   int          transmit_length = 0;
   int          transmit_next = 0;
 
@@ -68,9 +70,17 @@ module ring_master (
     end
   end
 
-  // send length bytes of a request, then at least one idle cycle
+  // send length bytes of a request, then at least one idle cycle; bytes
+  // past the eighth are filler
   task automatic send(input logic [63:0] request, input int length);
-    transmit = request;
+    if (length > MAX_LENGTH) begin
+      fail($sformatf("request of %0d bytes, at most %0d", length, MAX_LENGTH));
+      length = MAX_LENGTH;
+    end
+    transmit = '0;
+    transmit[63:0] = request;
+    for (int n = 8; n < MAX_LENGTH; n++)
+      transmit[8*n +: 8] = 8'hA5 ^ 8'(n);
     transmit_next = 0;
     transmit_length = length;
     wait (transmit_next == transmit_length && !out_valid);
@@ -109,6 +119,8 @@ module ring_master (
       outcome = OUTCOME_UNCLAIMED;
       if (packet[55:8] != request[55:8] || (write && packet[63:56] != request[63:56]))
         fail($sformatf("unclaimed request came back changed: 0x%016h, sent 0x%016h", packet[63:0], request));
+      if (packet_length != length)
+        fail($sformatf("unclaimed request of %0d bytes came back with %0d", length, packet_length));
       value = {24'h0, packet[7:0]};
       return;
     end
@@ -117,7 +129,7 @@ module ring_master (
     outcome = OUTCOME_RESPONSE;
     status = packet[9:8];
     if (packet_length != 8)
-      fail($sformatf("response of %0d request", packet_length));
+      fail($sformatf("response of %0d bytes, expected 8", packet_length));
     if (packet[7:0] != 8'h00)
       fail($sformatf("response byte 0 is 0x%02h", packet[7:0]));
     if (packet[14] != write)
@@ -128,8 +140,8 @@ module ring_master (
       fail($sformatf("response status %0d", status));
     if ({packet[23:16], packet[31:24]} != address)
       fail($sformatf("response address 0x%04h for a request to 0x%04h", {packet[23:16], packet[31:24]}, address));
-    if (write && status == 2'd0 && value != data)
-      fail($sformatf("write response data 0x%08h, written 0x%08h", value, data));
+    if (write && value != data)
+      fail($sformatf("write response data 0x%08h with status %0d, written 0x%08h", value, status, data));
   endtask
 
 endmodule

@@ -574,6 +574,35 @@ module vpu_cluster_tb;
     check_case(name);
   endtask
 
+  // Hold cmp_ready low from a core reset on. The register fill and the first
+  // three store blocks then fill the 4-entry completion queue, so the fifth
+  // FETCH must wait and its store must not reach the AXI port.
+  task automatic run_backlog();
+    int aw_base;
+    int b_base;
+    longint held_from;
+    load_case("backlog");
+    u_cmp.hold = 1;
+    mid_cycle();
+    core_reset(period_ns * 12.0, "backlog");
+    aw_base = u_mem.aw_count;
+    b_base = u_mem.b_count;
+    while (u_mem.b_count - b_base < 3) begin
+      @(posedge core_clk);
+      if (u_mem.aw_count - aw_base > 3)
+        fail($sformatf("%0d stores sent with the completion queue full", u_mem.aw_count - aw_base));
+    end
+    held_from = cycle;
+    repeat (600)
+      @(posedge core_clk);
+    if (u_mem.aw_count - aw_base != 3 || completions != 0 || !cmp_valid)
+      fail($sformatf("with cmp_ready held low: %0d stores, %0d completions, cmp_valid %0d; expected 3, 0 and 1",
+                     u_mem.aw_count - aw_base, completions, cmp_valid));
+    note($sformatf("four completions queued, fifth FETCH held for %0d cycles", cycle - held_from));
+    u_cmp.hold = 0;
+    run_plain("backlog");
+  endtask
+
   // read bursts delayed at random, so a store that overtakes an older load corrupts it
   task automatic run_stride();
     u_mem.random_timing = 1;
@@ -797,9 +826,9 @@ module vpu_cluster_tb;
       note($sformatf("core reset %s", trigger));
 
       if (episode == 0) begin
-        // hold the reset through a ring access, which must report it
+        // hold the reset through a ring read and a ring write, which must both report it
         fork
-          core_reset(period_ns * 600.0, "reset");
+          core_reset(period_ns * 1000.0, "reset");
           begin
             #(period_ns * 1.0);
             ring_access(0, 0, REG_SCRATCH, '0, -1, outcome, status, value);
@@ -807,6 +836,13 @@ module vpu_cluster_tb;
               fail($sformatf("ring read during a core reset: outcome %0d status %0d, expected status 1", outcome, status));
             else
               note("ring read during the core reset answered with status 1");
+            ring_access(0, 1, REG_SCRATCH, 32'h6A09E667, -1, outcome, status, value);
+            if (outcome != OUTCOME_RESPONSE || status != 2'd1)
+              fail($sformatf("ring write during a core reset: outcome %0d status %0d, expected status 1", outcome, status));
+            else
+              note("ring write during the core reset answered with status 1 and its own data");
+            if (core_rst_n)
+              fail("core reset ended before the ring write was answered");
           end
         join
       end else if (episode == 4) begin
@@ -817,20 +853,25 @@ module vpu_cluster_tb;
       run_plain("reset");
 
       if (episode == 0) begin
+        // the write answered with status 1 must not land after the release
         ring_expect(0, REG_SCRATCH, 32'h0, "SCRATCH after a core reset");
         ring_expect(0, REG_CONTROL, 32'h0, "CONTROL after a core reset");
         note("SCRATCH and CONTROL back at reset values");
       end
     end
 
-    sweep_ring_read_over_pulse(20.0, 100.0, 0.5);
+    sweep_ring_access_over_pulse(0, 20.0, 100.0, 0.5);
+
+    // a write request is four bytes longer, so its window comes 40 ns later
+    sweep_ring_access_over_pulse(1, 60.0, 140.0, 1.0);
   endtask
 
-  // Slide a core reset pulse shorter than a cycle across a ring read. The
+  // Slide a core reset pulse shorter than a cycle across a ring access. The
   // top's logic sees at least six reset edges, so for any instant at which the
   // node samples the core's state, the pulse positions that give status 1 must
   // form a run at least five core_clk periods long.
-  task automatic sweep_ring_read_over_pulse(real first_ns, real last_ns, real step_ns);
+  task automatic sweep_ring_access_over_pulse(bit write, real first_ns, real last_ns, real step_ns);
+    string kind;
     int outcome;
     logic [1:0] status;
     logic [31:0] value;
@@ -842,9 +883,10 @@ module vpu_cluster_tb;
     run_length = 0;
     longest = 0;
     pattern = "";
+    kind = write ? "write" : "read";
     for (int position = 0; position < positions; position++) begin
       fork
-        ring_access(0, 0, REG_SCRATCH, '0, -1, outcome, status, value);
+        ring_access(0, write, REG_SCRATCH, 32'hC0DE0000 | 32'(position), -1, outcome, status, value);
         begin
           wait (u_master.position == 0);
           #(first_ns + step_ns * position);
@@ -852,8 +894,8 @@ module vpu_cluster_tb;
         end
       join
       if (outcome != OUTCOME_RESPONSE)
-        fail($sformatf("ring read with a core reset pulse %0.2f ns after its first byte: outcome %0d",
-                       first_ns + step_ns * position, outcome));
+        fail($sformatf("ring %s with a core reset pulse %0.2f ns after its first byte: outcome %0d",
+                       kind, first_ns + step_ns * position, outcome));
       if (status == 2'd1) begin
         run_length++;
         pattern = {pattern, "1"};
@@ -866,11 +908,11 @@ module vpu_cluster_tb;
       repeat (16)
         @(posedge core_clk);
     end
-    note($sformatf("status 1 for pulses at %0.2f ns steps from %0.2f ns: %s", step_ns, first_ns, pattern));
-    note($sformatf("longest run of status 1: %0.2f ns", step_ns * longest));
+    note($sformatf("ring %s: status 1 for pulses at %0.2f ns steps from %0.2f ns: %s", kind, step_ns, first_ns, pattern));
+    note($sformatf("ring %s: longest run of status 1: %0.2f ns", kind, step_ns * longest));
     if (step_ns * longest < period_ns * 5.0)
-      fail($sformatf("a ring read sees the core in reset for only %0.2f ns of pulse positions, expected at least five core_clk periods",
-                     step_ns * longest));
+      fail($sformatf("a ring %s sees the core in reset for only %0.2f ns of pulse positions, expected at least five core_clk periods",
+                     kind, step_ns * longest));
   endtask
 
   // ring reset alone, with core traffic running
@@ -980,6 +1022,19 @@ module vpu_cluster_tb;
     ring_expect(1, 16'h180, 32'h0, "unlisted address 0x180");
     note("SCRATCH, ID and unlisted addresses");
 
+    // bytes past a request's length are ignored, and a long run is forwarded whole
+    ring_access(1, 1, REG_SCRATCH, 32'h0BADF00D, 20, outcome, status, value);
+    if (outcome != OUTCOME_RESPONSE || status != 0)
+      fail($sformatf("write of 20 bytes: outcome %0d status %0d", outcome, status));
+    ring_access(1, 0, REG_SCRATCH, '0, 17, outcome, status, value);
+    if (outcome != OUTCOME_RESPONSE || status != 0 || value != 32'h0BADF00D)
+      fail($sformatf("read of 17 bytes: outcome %0d status %0d value 0x%08h, expected 0x0BADF00D", outcome, status, value));
+    ring_access(3, 1, REG_SCRATCH, 32'h0F0F0F0F, 24, outcome, status, value);
+    if (outcome != OUTCOME_UNCLAIMED || value != 1)
+      fail($sformatf("hop 3 request of 24 bytes: outcome %0d hop %0d, expected to come back unclaimed with hop 1", outcome, value));
+    ring_expect(1, REG_SCRATCH, 32'h0BADF00D, "SCRATCH after long requests");
+    note("requests of 17 to 24 bytes: bytes past the length ignored, unclaimed run returned whole");
+
     // CONTROL and CYCLES
     ring_expect(1, REG_CONTROL, 32'h0, "CONTROL after reset");
     ring_write(1, REG_CONTROL, 32'h2);
@@ -1087,10 +1142,16 @@ module vpu_cluster_tb;
         cycle_budget = 60000;
         run_stride();
       end
-      "barrier", "tail": begin
+      "barrier": begin
         cycle_budget = 60000;
-        power_up(test);
-        run_plain(test);
+        power_up("barrier");
+        run_plain("barrier");
+        run_backlog();
+      end
+      "tail": begin
+        cycle_budget = 60000;
+        power_up("tail");
+        run_plain("tail");
       end
       "chain": begin
         cycle_budget = 60000;
