@@ -6,7 +6,7 @@ THREADS ?= 8
 export THREADS
 
 .PHONY: all ci unit cases bench-lane bench-cluster early-lane early-cluster check-selftest xprop model signoff clean \
-	utilization slvt util-selftest
+	utilization slvt util-selftest scan-lane scan-cluster scan-selftest power-compare ir-margin power-selftest
 
 all: ci
 
@@ -47,7 +47,7 @@ xprop:
 	bash tests/xprop/run.sh yosys
 
 # what CI runs
-ci: unit cases bench-lane bench-cluster early-lane early-cluster lane-check check-selftest xprop util-selftest
+ci: unit cases bench-lane bench-cluster early-lane early-cluster lane-check check-selftest xprop util-selftest power-selftest
 
 # lane utilization and SLVT share on the final layouts
 OPENROAD ?= openroad
@@ -65,6 +65,36 @@ util-selftest:
 	SELF_TEST=1 $(OPENROAD) -no_init -no_splash -exit -log build/util/utilization_selftest.log \
 		signoff/scripts/lane_utilization.tcl
 	SELF_TEST=1 $(OPENROAD) -no_init -no_splash -exit -log build/util/slvt_selftest.log signoff/scripts/slvt_share.tcl
+
+# scan shift through every chain of the final netlists
+SCAN_FLAGS ?=
+scan-lane:
+	$(PYTHON) tests/scan/scan_shift.py lane $(SCAN_FLAGS)
+
+scan-cluster:
+	$(PYTHON) tests/scan/scan_shift.py cluster $(SCAN_FLAGS)
+
+# the scan check must reject a lane netlist with two broken chains
+scan-selftest:
+	@mkdir -p build/scan
+	@if $(PYTHON) tests/scan/scan_shift.py lane $(SCAN_FLAGS) --break tests/cases/scan_broken_chains/edits.txt \
+	  > build/scan/selftest.log 2>&1; then echo "scan check passed its broken chains"; exit 1; fi
+	@grep -q "FAIL chain 1 failed in simulation" build/scan/selftest.log || { echo "scan check missed the tied scan enable"; exit 1; }
+	@grep -q "FAIL chain 2 broken" build/scan/selftest.log || { echo "scan check missed the moved scan input"; exit 1; }
+	@echo "scan check: broken chains rejected"
+
+# standard-cell power of the virus against the sustained workload, on the routed lane
+power-compare:
+	$(PYTHON) signoff/scripts/power_compare.py --odb build/vpu_lane/final.odb --spef build/vpu_lane/final.spef
+
+# drop on each rail at 1.25 times the virus power, lane and top added, from both sign-off runs
+ir-margin:
+	$(PYTHON) signoff/scripts/ir_margin.py
+
+# both must reject their bad inputs
+power-selftest:
+	$(PYTHON) signoff/scripts/power_compare.py --self-test
+	$(PYTHON) signoff/scripts/ir_margin.py --self-test
 
 # memory ordering models, outside CI
 model:

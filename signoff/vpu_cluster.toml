@@ -7,6 +7,12 @@ synth = "build/vpu_cluster/1_synth.v"
 odb = "build/vpu_cluster/final.odb"
 gds = "build/vpu_cluster/final.gds"
 
+# Power is taken over the virus traffic alone. The run also preloads the registers, stores the results and
+# reads the ring, which would halve the average.
+[power]
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vpu_cluster.func.sdc"]
