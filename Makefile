@@ -6,7 +6,8 @@ THREADS ?= 8
 export THREADS
 
 .PHONY: all ci unit cases bench-lane bench-cluster early-lane early-cluster check-selftest xprop model signoff clean \
-	utilization slvt util-selftest scan-lane scan-cluster scan-selftest power-compare ir-margin power-selftest
+	utilization slvt util-selftest scan-lane scan-cluster scan-selftest power-compare ir-margin power-selftest \
+	flat-timing clock-insertion flat-views flat-selftest
 
 all: ci
 
@@ -95,6 +96,48 @@ ir-margin:
 power-selftest:
 	$(PYTHON) signoff/scripts/power_compare.py --self-test
 	$(PYTHON) signoff/scripts/ir_margin.py --self-test
+
+# flat timing and clock insertion across the hierarchy, on sign-off's views of both levels
+STA ?= sta
+flat_sta = $(STA) -no_init -no_splash -exit
+
+flat-timing:
+	$(flat_sta) signoff/scripts/flat_timing.tcl
+
+clock-insertion:
+	$(flat_sta) signoff/scripts/clock_insertion.tcl
+
+# views for the self-tests before routing: the lane after its clock tree, the cluster placed
+FLAT_LANE_ODB ?= build/vpu_lane/5_cts.odb
+FLAT_CLUSTER_ODB ?= build/vpu_cluster/4_place.odb
+flat_placed = $(OPENROAD) -no_init -no_splash -exit -threads 2 signoff/scripts/flat_placed.tcl
+
+flat-views:
+	FLAT_LEVEL=vpu_lane FLAT_ODB=$(FLAT_LANE_ODB) $(flat_placed)
+	FLAT_LEVEL=vpu_cluster FLAT_ODB=$(FLAT_CLUSTER_ODB) $(flat_placed)
+
+# every case in tests/cases/flat_* must make the scripts fail with its expected line
+flat_views = FLAT_LANE_OUT=build/flat/views/vpu_lane FLAT_CLUSTER_OUT=build/flat/views/vpu_cluster
+
+flat-selftest: flat-views
+	$(flat_views) FLAT_CLOCKS=ideal FLAT_SELFTEST=all $(flat_sta) signoff/scripts/flat_timing.tcl
+	$(flat_views) FLAT_SELFTEST=all $(flat_sta) signoff/scripts/clock_insertion.tcl
+
+# Rebuild both levels to GDS, run sign-off on the lane and then the cluster, then the project's own scripts,
+# and write the results table. A failing step does not stop the others; the target fails at the end.
+OWN_CHECKS = xprop scan-lane scan-cluster flat-timing clock-insertion utilization slvt power-compare ir-margin
+signoff:
+	$(MAKE) lane-gds lane-abstract
+	$(MAKE) cluster-gds
+	@mkdir -p build/own
+	@rm -f build/own/*.status
+	-signoff run signoff/vpu_lane.toml
+	-signoff run signoff/vpu_cluster.toml
+	@for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1; echo $$? > build/own/$$check.status; \
+	done
+	$(PYTHON) signoff/scripts/results.py
 
 # memory ordering models, outside CI
 model:

@@ -1,0 +1,4 @@
+# Ideal clocks
+
+# Leave every clock ideal
+set clocks ideal
