@@ -59,11 +59,11 @@ with the cluster. The ring ports carry a 5 ns budget on ``ring_clk``.
 Cautions
 --------
 
-- The instruction-memory and load-staging SRAMs are placed R270. That is
-  possible only because the kit's macros are abstract: a production FinFET
-  SRAM cannot be turned against its poly direction, so a floorplan with real
-  memories must keep them R0 and take the taller outline described in the
-  specification.
+- Every SRAM stands upright (R0 or MY), so the cluster is 477.360 x
+  318.330 um, not the requested 5:3. A floorplan that turns the tall SRAMs
+  R270 to reach 5:3 gets no pin access from the router, and it would be
+  possible only with abstract macros: a production FinFET SRAM cannot be
+  turned against its poly direction.
 - The SRAM timing views are typical only. Every figure that rests on them,
   and every figure of the top that rests on the lane's abstract, is an
   estimate.

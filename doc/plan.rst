@@ -253,12 +253,12 @@ Memories
    * - Vector instructions, 256x64
      - ``fakeram_256x64`` (16.72 x 42.0 um)
      - 1
-     - South edge, west part, R270
+     - South edge, west part, MY (pins east)
      - 3.0
    * - Load staging, 256x128
      - ``fakeram_256x128`` (16.72 x 84.0 um)
      - 2
-     - South edge, centre, R270 side by side
+     - South edge, centre, back to back (west R0, east MY)
      - 4.0
    * - Store staging, 1R1W 64x64
      - ``fakeregfile_64x64`` (8.36 x 28.0 um)
@@ -272,21 +272,19 @@ register-file macros, so the project has its own behavioural models of all
 four macros. The SRAM Liberty files are typical-only, so their timing carries
 a 10% derate and every figure that rests on them is an estimate.
 
-The south band is 53.7 um tall, so the 84 um macros do not fit it in R0, and
-the 42 um one would leave no room for logic beside it. They are placed R270,
-with their pins on the north edge facing the logic and the lanes. Their M4
-supply rails then run north to south, parallel to M5, so M6 horizontal straps
-cross them with stacked V4 and V5 vias on each rail, and no added M5 shape
-comes within 1 um of the pin edge. The nets of the three rotated macros were
-routed alone before the rest of the top, and the router found no access
-point on their pins (run: rotated SRAMs routed alone): an M4 pin square on
-the north edge can be reached only by a wrong-way M4 jog, which the router
-does not offer. The fallback is the macros in R0, with a south band tall
-enough for the 84 um macros (about 477 x 320 um with the present lanes),
-which breaks the 5:3 shape and goes back to the customer. Note that the
-rotation is possible only because these macros are abstract: a production
-FinFET SRAM cannot be turned against its poly direction, which the
-integration team must know before it reuses this floorplan.
+The plan placed the two tall macros R270 in a 53.7 um south band, with their
+pins on the north edge facing the logic. The nets of the three rotated
+macros were routed alone before the rest of the top, and the router found no
+access point on their pins (run: rotated SRAMs routed alone): an M4 pin square
+on the north edge can be reached only by a wrong-way M4 jog, which the router
+does not offer. The cluster is therefore built on the fallback: every SRAM
+stands upright, and the south band is as tall as the 84 um macros with their
+halo. This makes the outline 477.360 x 318.330 um (1.50 instead of 5:3), which
+goes back to the customer (run: R0 fallback). A macro whose logic lies to its
+east is mirrored (MY), so that its west-edge pins face the logic. Note that
+the rotation was possible only because these macros are abstract: a
+production FinFET SRAM cannot be turned against its poly direction, which the
+integration team must know before it reuses the rotated floorplan.
 
 Floorplan
 ---------
@@ -324,14 +322,15 @@ store streams are the largest items.
      - 477.360 um
    * - Cluster height at 5:3
      - 197 um
-     - 286.470 um
+     - 286.470 um (318.330 um built, SRAMs upright)
    * - South band below the 10 um channel
      - about 38 um
-     - 53.720 um
+     - 53.720 um (85.620 um built)
 
-The cluster keeps the requirement's 5:3 shape (477.360 / 286.470 = 1.666),
-so the extra height goes to the south band, which also has to hold the top's
-own logic at three times its estimate. Lane positions step by 0.432 um, a
+At 5:3 (477.360 / 286.470 = 1.666) the extra height would go to the south
+band, which also has to hold the top's own logic at three times its estimate.
+The cluster as built is 318.330 um tall, because its south band holds the
+load staging SRAMs upright (see Memories). Lane positions step by 0.432 um, a
 multiple of both the site width and the M5 track pitch, so that the lane pins
 land on the top's tracks. The lane outline is derived again from the first
 routed lane and then fixed.

@@ -6,9 +6,10 @@ FLOW_THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 
-.PHONY: FORCE lane-synth lane-floorplan lane-gpl lane-place lane-check lane-abstract lane-cts lane-eco lane-picture \
-	cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-check cluster-cts cluster-eco cluster-picture \
+.PHONY: FORCE lane-synth lane-floorplan lane-gpl lane-place lane-check lane-abstract lane-cts lane-grt lane-route lane-final lane-gds lane-eco lane-picture \
+	cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-check cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-eco cluster-picture \
 	cluster-macro-route flow-clean
 
 FORCE:
@@ -74,11 +75,53 @@ build/$(2)/5_cts.odb: build/$(2)/keys/cts
 	@echo "flow: clock tree of $(2)"
 	$$($(2)_openroad) -log build/$(2)/logs/5_cts.log flow/common/cts.tcl
 
+build/$(2)/keys/grt: build/$(2)/5_cts.odb $(flow_common) flow/common/grt.tcl flow/$(2)/setup.tcl \
+		constraints/$(2).func.sdc FORCE
+	$$(update_key)
+
+build/$(2)/6_grt.odb: build/$(2)/keys/grt
+	@echo "flow: global routing of $(2)"
+	$$($(2)_openroad) -log build/$(2)/logs/6_grt.log flow/common/grt.tcl
+
+build/$(2)/keys/drt: build/$(2)/6_grt.odb $(flow_common) flow/common/drt.tcl flow/$(2)/setup.tcl FORCE
+	$$(update_key)
+
+build/$(2)/7_route.odb: build/$(2)/keys/drt
+	@echo "flow: detailed routing of $(2)"
+	$$($(2)_openroad) -log build/$(2)/logs/7_route.log flow/common/drt.tcl
+
+build/$(2)/keys/final: build/$(2)/7_route.odb $(flow_common) flow/common/final.tcl flow/$(2)/setup.tcl \
+		constraints/$(2).func.sdc FORCE
+	$$(update_key)
+
+build/$(2)/final.odb: build/$(2)/keys/final
+	@echo "flow: fill and final views of $(2)"
+	$$($(2)_openroad) -log build/$(2)/logs/8_final.log flow/common/final.tcl
+
+build/$(2)/final.def build/$(2)/final.v build/$(2)/final.spef build/$(2)/final.streams: build/$(2)/final.odb
+
+# Stream the layout with the kit's cell layouts. The kit's SRAMs are abstracts with no layout, so their cells
+# stay empty.
+build/$(2)/final.gds: build/$(2)/final.def build/$(2)/final.streams $$($(2)_gds_inputs)
+	@echo "flow: GDS of $(2)"
+	. build/$(2)/final.streams && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output build/$(2)/klayout.lyt \
+		--lef-files $$$$LEFS --reference-dir build/$(2)
+	. build/$(2)/final.streams && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) \
+		-rd in_def=build/$(2)/final.def -rd in_files="$$$$GDS" -rd seal_file= -rd out_file=build/$(2)/final.gds \
+		-rd tech_file=build/$(2)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+		> build/$(2)/logs/9_gds.log 2>&1 || { tail -20 build/$(2)/logs/9_gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" build/$(2)/logs/9_gds.log | head -20 || true
+
 $(1)-synth: build/$(2)/1_synth.v
 $(1)-floorplan: build/$(2)/2_floorplan.odb
 $(1)-gpl: build/$(2)/3_gpl.odb
 $(1)-place: build/$(2)/4_place.odb
 $(1)-cts: build/$(2)/5_cts.odb
+$(1)-grt: build/$(2)/6_grt.odb
+$(1)-route: build/$(2)/7_route.odb
+$(1)-final: build/$(2)/final.odb
+$(1)-gds: build/$(2)/final.gds
 
 $(1)-check: build/$(2)/3_gpl.odb
 	CHECK_DB=$$(or $$(CHECK_DB),build/$(2)/3_gpl.odb) $$($(2)_openroad) -log build/$(2)/logs/check_floorplan.log \
@@ -94,15 +137,17 @@ endef
 
 # The cluster places each lane from the placed lane's abstract
 vpu_lane_views =
+vpu_lane_gds_inputs =
+vpu_cluster_gds_inputs = build/vpu_lane/final.gds
 vpu_cluster_views = build/vpu_lane/abstract/vpu_lane.lef build/vpu_lane/abstract/vpu_lane_SS.lib \
 	build/vpu_lane/abstract/vpu_lane_TT.lib build/vpu_lane/abstract/vpu_lane_FF.lib
 
 $(eval $(call level_rules,lane,vpu_lane))
 $(eval $(call level_rules,cluster,vpu_cluster))
 
-# Lane abstract, one corner a session
-build/vpu_lane/keys/abstract: build/vpu_lane/4_place.odb flow/common/abstract.tcl flow/vpu_lane/clock.tcl \
-		constraints/vpu_lane.func.sdc FORCE
+# Lane abstract from the routed lane, one corner a session
+build/vpu_lane/keys/abstract: build/vpu_lane/final.odb build/vpu_lane/final.spef flow/common/abstract.tcl \
+		constraints/vpu_lane.abstract.sdc FORCE
 	$(update_key)
 
 build/vpu_lane/abstract/vpu_lane.lef: build/vpu_lane/keys/abstract

@@ -27,22 +27,31 @@ proc open_netlist {netlist} {
 }
 
 # Liberty of one corner, SRAMs and hardened blocks included
-proc read_corner {corner} {
+proc read_corner {corner {options {}}} {
   global vts macros hard_block_views
   foreach file [cell_libs $corner $vts] {
-    read_liberty $file
+    read_liberty {*}$options $file
   }
   foreach name $macros {
-    read_liberty [macro_lib $name]
+    read_liberty {*}$options [macro_lib $name]
   }
   foreach {name view} $hard_block_views {
-    read_liberty [dict get $view $corner]
+    read_liberty {*}$options [dict get $view $corner]
   }
 }
 
 proc open_stage {odb corner} {
   read_db $odb
   read_corner $corner
+}
+
+# Open a stage with several corners loaded, the first one slow. Hardened blocks keep one view a corner.
+proc open_stage_corners {odb corners} {
+  read_db $odb
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_corner $corner [list -corner $corner]
+  }
 }
 
 # Functional constraints, read so that a query which matches nothing stops the session
@@ -140,4 +149,23 @@ proc check_supplies {{stage placed}} {
     check_power_grid -net $net {*}$options
   }
   puts "supplies: every supply pin connected"
+}
+
+# Setup at the slow corner and hold at each corner, after parasitics of the given kind were estimated
+proc report_stage_corners {name parasitics} {
+  global report_dir
+  set file $report_dir/$name.timing.txt
+  set setup_wns [sta::format_time [sta::worst_slack_cmd max] 1]
+  set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+  set hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
+  set hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 1]
+  puts "$name: setup WNS $setup_wns ps, TNS $setup_tns ps; hold WNS $hold_wns ps, TNS $hold_tns ps ($parasitics)"
+  report_checks -path_delay max -group_path_count 20 -format end > $file
+  report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 20 -format end >> $file
+  report_checks -path_delay min -fields {slew cap input_pins fanout} -digits 1 >> $file
+  report_clock_skew >> $file
+  report_tns >> $file
+  report_wns >> $file
+  report_design_area >> $file
 }

@@ -39,3 +39,9 @@ set macro_orientations {fakeregfile_128x64 {MY R0}}
 
 # units whose placement is reported; the first five belong next to the south pins
 set unit_prefixes {u_iq u_seq u_exp u_ldq u_stq u_rxbar u_wxbar g_mac g_bank u_activity}
+
+# routing: the kit's layer adjustment, a setup margin for extraction, and a hold margin for flat timing, which
+# reads hold inside a block a few ps worse than the block alone
+set routing_adjustment 0.25
+set route_setup_margin 10
+set hold_margin 15

@@ -1,0 +1,41 @@
+# Final stage: fill, views and the extracted timing
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+open_stage_corners $build_dir/7_route.odb {SS FF}
+set ::clock_tree_built 1
+read_constraints
+apply_flow_settings
+
+# Fill the free sites. Decap cells are left out, because placed after routing they can break spacing to wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement
+check_supplies routed
+
+# Write the views before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build_dir/final.v
+puts "saved $build_dir/final.odb, final.def and final.v"
+
+# Extract and report both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage_corners final extracted
+
+# LEF and GDS files that stream the layout, read by the GDS rule
+set lefs [cell_lefs $vts]
+foreach name $macros {
+  lappend lefs [macro_lef $name]
+}
+set gds_files [lmap vt $vts { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir [dict get {LVT L RVT R SLVT SL} $vt] }]
+foreach {name view} $hard_block_views {
+  lappend lefs [dict get $view lef]
+  lappend gds_files [dict get $view gds]
+}
+set channel [open $build_dir/final.streams w]
+puts $channel "LEFS=\"[join $lefs]\""
+puts $channel "GDS=\"[join $gds_files]\""
+close $channel

@@ -1,0 +1,41 @@
+# Global routing stage
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+open_stage_corners $build_dir/5_cts.odb {SS FF}
+set ::clock_tree_built 1
+read_constraints
+apply_flow_settings
+
+# Buffer every data port at its pin, so that the outside sees one known cell on each
+buffer_ports -inputs -outputs
+
+# Repair hold at both corners on placement parasitics. On global-route parasitics the repair took over an hour
+# with no progress, because each inserted buffer reroutes its nets.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+
+# Route globally with the level's layer adjustment, and keep the congestion map
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+pin_access
+global_route -congestion_report_file $report_dir/6_grt.congestion.rpt -verbose
+
+# Repair slew and capacitance, then timing, on the routed estimate
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_grt.congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_grt.congestion_timing.rpt
+check_placement
+
+# Report both corners on the routed estimate
+estimate_parasitics -global_routing
+report_stage_corners 6_grt global_routing
+save_stage 6_grt
