@@ -1,54 +1,367 @@
 # Cluster clock tree
-#
-# The root is at the southwest corner. A trunk of placed buffers runs east along the channel below the lanes
-# to the middle of the die, where an H-tree of equal branches reaches the four lane clock pins. The top's own
-# registers, and the SRAMs with them, hang on a tree built below the trunk.
 
 set block [ord::get_db_block]
-set_wire_rc -clock -layer M5
 set trunk_cell BUFx12_ASAP7_75t_L
+set tap_cell BUFx16f_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_L
+set placed_buffers {}
 
-# Insert a buffer that drives the given loads, and fix it at a place
-proc clock_buffer {name loads x y} {
-  global trunk_cell
-  insert_buffer -buffer_cell $trunk_cell -load_pins $loads -buffer_name $name -net_name ${name}_net
-  set inst [[ord::get_db_block] findInst $name]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-  return [get_pins $name/A]
+# Insert a buffer of the given cell that drives the given loads at (x, y), and return its instance
+proc clock_buffer {cell name loads x y} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_net \
+    -location [list $x $y]]
+  return [[ord::get_db_block] findInst [get_full_name $inst]]
 }
 
-# Leaf buffers below each lane's clock pin, at the centre of its south edge
-set lanes [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "vpu_lane" ? $inst : [continue]}
-}]]
-set lane_y [ord::dbu_to_microns [[[lindex $lanes 0] getBBox] yMin]]
+proc placed_buffer {cell name loads x y} {
+  set inst [clock_buffer $cell $name $loads $x $y]
+  lappend ::placed_buffers $inst
+  return $inst
+}
+
+proc input_pin {inst} {
+  return [sta::find_pin "[$inst getName]/A"]
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# Sort the sinks of the clock port: lane pins, SRAM clock pins, clock gates and the top's own flip-flops
+set port_net [[$block findBTerm $clock_port] getNet]
+set lanes {}
+set sram_terms {}
+set gate_pins {}
+set flop_pins {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "vpu_lane"} {
+    lappend lanes $inst
+  } elseif {[$inst isBlock]} {
+    lappend sram_terms $iterm
+  } elseif {$master eq $clock_gate_cell} {
+    lappend gate_pins [sta::find_pin "[$inst getName]/CLK"]
+  } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    lappend flop_pins [sta::find_pin "[$inst getName]/CLK"]
+  } else {
+    error "clock: unexpected load [$inst getName]/[[$iterm getMTerm] getName] on $clock_port"
+  }
+}
+if {[llength $lanes] != 4} {
+  error "clock: [llength $lanes] lanes on $clock_port, the H-tree serves 4"
+}
+set lanes [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
+puts "clock: [llength $lanes] lanes, [llength $sram_terms] SRAM clock pins, [llength $gate_pins] clock gates,\
+  [llength $flop_pins] ungated flip-flops"
+
+# Lane insertion from the abstract's clock tree paths. The middle of their range stands for the lanes' mean
+# register arrival, which the abstract does not give.
+set lane_view [open [dict get [dict get $hard_block_views vpu_lane] SS]]
+set lane_liberty [read $lane_view]
+close $lane_view
+set clock_pin_text [string range $lane_liberty [string first "pin(\"$clock_port\")" $lane_liberty] end]
+set lane_insertion {}
+foreach side {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
+  if {![regexp $pattern $clock_pin_text -> value]} {
+    error "clock: the lane abstract gives no ${side}_clock_tree_path on $clock_port"
+  }
+  lappend lane_insertion $value
+}
+set lane_insertion_mean [expr {([lindex $lane_insertion 0] + [lindex $lane_insertion 1]) / 2.0}]
+puts [format "clock: lane insertion %.1f to %.1f ps, mean taken as %.1f ps" {*}$lane_insertion $lane_insertion_mean]
+
+# Take the SRAM clock pins off the net, so that the tree builder gives them no tree of their own
+foreach iterm $sram_terms {
+  $iterm disconnect
+}
+
+# Leaf buffers below the lane pins
+set lane_y [microns [[[lindex $lanes 0] getBBox] yMin]]
 set channel_y [expr {$lane_y - $channel / 2.0}]
-set leaf_inputs {}
-set index 0
+set leaves {}
+set pin_xs {}
 foreach lane $lanes {
-  set box [$lane getBBox]
-  set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  lappend leaf_inputs [clock_buffer clock_lane_$index [get_pins [$lane getName]/core_clk] $pin_x $channel_y]
-  incr index
+  set pin_box [[$lane findITerm $clock_port] getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  lappend pin_xs $pin_x
+  lappend leaves [placed_buffer $trunk_cell clock_leaf [sta::find_pin "[$lane getName]/$clock_port"] $pin_x $channel_y]
 }
 
-# Branch buffers between each pair of lanes, and the hub at the middle of the die
-set middle [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2.0}]
-set pair_west [clock_buffer clock_pair_0 [lrange $leaf_inputs 0 1] [expr {$middle / 2.0}] $channel_y]
-set pair_east [clock_buffer clock_pair_1 [lrange $leaf_inputs 2 3] [expr {$middle * 1.5}] $channel_y]
-set hub [clock_buffer clock_hub [list $pair_west $pair_east] $middle $channel_y]
+# Pair buffers and hub
+set pair_xs [list [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}] [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2}]]
+set pairs {}
+foreach pair_x $pair_xs first {0 2} {
+  set loads [lmap leaf [lrange $leaves $first [expr {$first + 1}]] { input_pin $leaf }]
+  lappend pairs [placed_buffer $trunk_cell clock_pair $loads $pair_x $channel_y]
+}
+set hub_x [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2}]
+set hub [placed_buffer $trunk_cell clock_hub [lmap pair $pairs { input_pin $pair }] $hub_x $channel_y]
 
-# Trunk from the hub back to the corner, a buffer every 60 um
-set trunk_input $hub
-set index 0
-for {set x [expr {$middle - 60.0}]} {$x > 10.0} {set x [expr {$x - 60.0}]} {
-  set trunk_input [clock_buffer clock_trunk_$index [list $trunk_input] $x $channel_y]
-  incr index
+# Trunk from the root beside the port, north along the west edge to the channel and east to the hub. The
+# buffers stand about 110 um apart, where a BUFx12 stage on M5 is fastest per um.
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set root_x 3.0
+set root_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set rise [expr {$channel_y - $root_y}]
+set trunk_length [expr {$rise + $hub_x - $root_x}]
+set segments [expr {int(ceil($trunk_length / 110.0))}]
+set trunk_input [input_pin $hub]
+for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
+  set along [expr {$trunk_length * $index / $segments}]
+  if {$along <= $rise} {
+    set place [list $root_x [expr {$root_y + $along}]]
+  } else {
+    set place [list [expr {$root_x + $along - $rise}] $channel_y]
+  }
+  set trunk_input [input_pin [placed_buffer $trunk_cell clock_trunk $trunk_input {*}$place]]
 }
 
-# Tree of the top's own registers and SRAMs, from the clock port
-set top_net [get_name [get_nets -of_objects [get_ports core_clk]]]
-clock_tree_synthesis -clk_nets [list $top_net] -root_buf BUFx12_ASAP7_75t_L \
+# Two taps for the top at the hub's output, one for the ungated flip-flops and one for the clock gates, so
+# that each can be delayed on its own. The tree builder skips a net driven by one of its own buffer cells,
+# so the taps are of another cell.
+set hub_net [output_net $hub]
+set register_tap [placed_buffer $tap_cell clock_registers $flop_pins $hub_x [expr {$channel_y - 3.0}]]
+set gate_tap [placed_buffer $tap_cell clock_gates $gate_pins $hub_x [expr {$channel_y - 4.0}]]
+foreach tap [list $register_tap $gate_tap] {
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $hub_net
+}
+
+# Legalize the placed tree and fix it
+proc legalize {} {
+  detailed_placement
+  foreach inst $::placed_buffers {
+    $inst setPlacementStatus FIRM
+  }
+  estimate_parasitics -placement
+}
+legalize
+
+# Trees below both taps and each clock gate, and of the ring clock. Every net is listed, because the builder
+# gives an unlisted net behind a gate no tree.
+set tree_nets [list [[output_net $register_tap] getName] [[output_net $gate_tap] getName] \
+  [[[$block findBTerm ring_clk] getNet] getName]]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend gates $inst
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# The builder's own latency balancing finds no timing path below a hand-built trunk, so it is turned off and the
+# taps and gates are balanced below. Every edit of the database must be followed by an estimate before the next
+# tool that changes the netlist, or that tool stops (EST-0104). Pass the names joined, not as a Tcl list,
+# because a list would escape the backslashes that odb puts in them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $trunk_cell \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -balance_levels
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -no_insertion_delay
+legalize
+
+# Leaves below a net, through the tree's buffers: each driver of flip-flops or SRAM clock pins, with those pins.
+# A driver that also feeds further buffers is marked, so that a delay for its own pins goes after it.
+proc leaf_groups {net} {
+  set groups [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    set pins {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend pending [output_net $inst]
+        incr branches
+      } elseif {[$inst isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && $master ne $::clock_gate_cell)} {
+        lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $pins]} {
+      dict set groups [[$net getFirstOutput] getInst] [list [expr {$branches > 0}] $pins]
+    }
+  }
+  return $groups
+}
+
+# Hang each SRAM clock pin on a buffer of its own beside it, fed like the nearest leaf buffer of the register
+# tree. An SRAM clock pin loads as much as some 25 flip-flops, so it can't share a leaf.
+set register_leaves [dict keys [leaf_groups [output_net $register_tap]]]
+foreach iterm $sram_terms {
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest [lindex [lsort -integer -index 0 [lmap leaf $register_leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf
+  }]] 0 1]
+  $iterm connect [[$nearest findITerm A] getNet]
+  estimate_parasitics -placement
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  clock_buffer BUFx8_ASAP7_75t_L clock_sram [sta::find_pin $name] [microns $x] [microns $y]
+  puts [format "clock: %s beside the leaf %s" $name [$nearest getName]]
+}
+
+# Arrival midway between early and late, in ps
+proc arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+proc mean_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+}
+
+# Target: the lanes' registers
+legalize
+set lane_pins [lmap lane $lanes { sta::find_pin "[$lane getName]/$clock_port" }]
+set target [expr {[mean_arrival $lane_pins] + $lane_insertion_mean}]
+puts [format "clock: lane pins at %.1f ps, lane registers at %.1f ps" [mean_arrival $lane_pins] $target]
+
+# Leaves of the register tree and each gate
+set register_groups [leaf_groups [output_net $register_tap]]
+set gate_groups [dict create]
+foreach gate $gates {
+  set groups [leaf_groups [[$gate findITerm GCLK] getNet]]
+  if {![dict size $groups]} {
+    error "clock: the clock gate [$gate getName] clocks no flip-flop"
+  }
+  dict set gate_groups $gate $groups
+}
+
+proc latest {groups} {
+  return [tcl::mathfunc::max {*}[lmap group [dict values $groups] { mean_arrival [lindex $group 1] }]]
+}
+
+proc latest_gated {} {
+  return [tcl::mathfunc::max {*}[lmap groups [dict values $::gate_groups] { latest $groups }]]
+}
+
+# Delay a tap one buffer at a time, while that brings its latest leaf nearer the target, and return the delay
+# of one buffer
+proc delay_tap {tap name measure} {
+  global target delay_cell
+  set count 0
+  set step 20.0
+  set now [{*}$measure]
+  while {$target - $now > $step / 2} {
+    lassign [$tap getLocation] x y
+    placed_buffer $delay_cell ${name}_delay [input_pin $tap] [microns $x] [microns [expr {$y - 270}]]
+    incr count
+    estimate_parasitics -placement
+    set last $now
+    set now [{*}$measure]
+    set step [expr {max(5.0, $now - $last)}]
+  }
+  puts [format "clock: %s tap delayed by %d buffers, latest leaf at %.1f ps" $name $count $now]
+  return $step
+}
+
+# Insert the given number of delay buffers ahead of the given pins of an instance, beside it
+proc delay_pins {inst pins count} {
+  lassign [lmap value [$inst getLocation] { microns $value }] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set pins [input_pin [clock_buffer $::delay_cell clock_delay $pins $x $y]]
+  }
+  return [expr {max(0, $count)}]
+}
+
+# Delay a leaf: ahead of its input, or after it for its own pins where it feeds further buffers
+proc delay_leaf {leaf group count} {
+  lassign $group branched pins
+  if {$branched} {
+    return [delay_pins $leaf $pins $count]
+  }
+  set input [expr {[[$leaf getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]
+  return [delay_pins $leaf [sta::find_pin "[$leaf getName]/$input"] $count]
+}
+
+# Bring the latest leaf below each tap to the lanes' registers
+delay_tap $register_tap registers [list latest $register_groups]
+set step [delay_tap $gate_tap gates latest_gated]
+
+# Delay each clock gate as much as its latest leaf allows, then, twice, each leaf that still comes early once
+# the delays are legalized, which moves them by some microns
+set leaf_delays 0
+dict for {gate groups} $gate_groups {
+  set count [expr {int(round(($target - [latest $groups]) / $step))}]
+  incr leaf_delays [delay_pins $gate [sta::find_pin "[$gate getName]/CLK"] $count]
+}
+foreach pass {1 2} {
+  legalize
+  foreach groups [concat [list $register_groups] [dict values $gate_groups]] {
+    dict for {leaf group} $groups {
+      set count [expr {int(round(($target - [mean_arrival [lindex $group 1]]) / $step))}]
+      incr leaf_delays [delay_leaf $leaf $group $count]
+    }
+  }
+}
+puts "clock: $leaf_delays delay buffers ahead of clock gates and leaves"
+
+# Legalize what was added
+legalize
+
+# Report the tree
+set flop_pins {}
+set sram_pins {}
+foreach groups [concat [list $register_groups] [dict values $gate_groups]] {
+  foreach pin [concat {*}[lmap group [dict values $groups] { lindex $group 1 }]] {
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} {
+      lappend sram_pins $pin
+    } else {
+      lappend flop_pins $pin
+    }
+  }
+}
+set lines {}
+foreach pin [concat $lane_pins $sram_pins] {
+  lappend lines [format "%s: %.1f ps early, %.1f ps late" [get_full_name $pin] [get_property $pin arrival_min_rise] \
+    [get_property $pin arrival_max_rise]]
+}
+foreach side {min max} name {early late} {
+  set lane_times [lmap pin $lane_pins { get_property $pin arrival_${side}_rise }]
+  set flop_times [lmap pin $flop_pins { get_property $pin arrival_${side}_rise }]
+  lappend lines [format "lane pins %s: spread %.1f ps" $name \
+    [expr {[tcl::mathfunc::max {*}$lane_times] - [tcl::mathfunc::min {*}$lane_times]}]]
+  lappend lines [format "top flip-flops %s: %.1f to %.1f ps, skew %.1f ps" $name [tcl::mathfunc::min {*}$flop_times] \
+    [tcl::mathfunc::max {*}$flop_times] [expr {[tcl::mathfunc::max {*}$flop_times] - [tcl::mathfunc::min {*}$flop_times]}]]
+}
+lappend lines [format "lane registers: %.1f ps, from the lane pins' mean and %.1f ps of lane insertion" $target \
+  $lane_insertion_mean]
+lappend lines [format "top flip-flops: %d, mean %.1f ps" [llength $flop_pins] [mean_arrival $flop_pins]]
+
+# Count clock buffers of both clocks
+set buffer_count 0
+set pending [list $port_net [[$block findBTerm ring_clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      incr buffer_count
+      lappend pending [output_net $inst]
+    } elseif {[[$inst getMaster] getName] eq $clock_gate_cell && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+lappend lines "clock buffers: $buffer_count, of which [llength $placed_buffers] placed by hand and $leaf_delays ahead of\
+  clock gates and leaves"
+
+set report [open $report_dir/5_cts.clock.txt w]
+foreach line $lines {
+  puts $report $line
+  puts "clock: $line"
+}
+close $report

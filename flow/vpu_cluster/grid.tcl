@@ -37,12 +37,7 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells vpu_lane -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
-# Upright register files: M5 straps cross their M4 rails
-define_pdn_grid -name upright_srams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid upright_srams -layers {M4 M5}
-
-# Turned SRAMs: their M4 rails run north to south beside M5, so the M6 straps cross them with stacked vias, and
-# M5 is kept off them so that no strap comes near the pins on their north edge
-define_pdn_grid -name turned_srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
-  -halo [lrepeat 4 $macro_halo] -obstructions M5
-add_pdn_connect -grid turned_srams -layers {M4 M6}
+# SRAMs, all upright: M5 straps cross their M4 rails
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}

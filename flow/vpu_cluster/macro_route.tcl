@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # Nets of the turned SRAMs
 set kept {}
 foreach inst [$block getInsts] {
-  if {![$inst isBlock] || [$inst getOrient] ni {R90 R270}} continue
+  if {![$inst isBlock] || [[$inst getMaster] getName] eq "vpu_lane"} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {

@@ -5,20 +5,17 @@ set hard_block_views [list vpu_lane [dict create \
   lef build/vpu_lane/abstract/vpu_lane.lef \
   SS build/vpu_lane/abstract/vpu_lane_SS.lib \
   TT build/vpu_lane/abstract/vpu_lane_TT.lib \
-  FF build/vpu_lane/abstract/vpu_lane_FF.lib]]
+  FF build/vpu_lane/abstract/vpu_lane_FF.lib \
+  gds build/vpu_lane/final.gds]]
 set clock_port core_clk
 set clock_period 1017.253
 
-# floorplan: lanes along the north, the south band below them, 5:3 overall
-set die_aspect {5 3}
+# floorplan: lanes along the north, the south band below them as tall as its SRAMs stand upright
 set core_margin 0.540
 set lane_edge 5.0
 set lane_gap 10.0
 set channel 10.0
 set macro_halo 1.080
-
-# The top's own logic fills 60% of the band's free rows at this height
-set south_band_min 38.0
 
 # routing layers and pins
 set signal_layers {M2 M7}
@@ -33,7 +30,9 @@ set max_buffer_percent 10
 
 # The lanes count in the utilization that repair may reach
 set max_utilization 95
-set threads 8
+
+# Keep the thread count that the command line gave
+set threads [thread_count]
 
 # scan: clock, first scan_in bit, chains
 set scan_chains {core_clk 16 3 ring_clk 19 1}
@@ -44,8 +43,8 @@ set gate_scan_ports 1
 # orientations the floorplan may give each macro
 set macro_orientations {
   vpu_lane {R0}
-  fakeram_256x64 {R270}
-  fakeram_256x128 {R270}
+  fakeram_256x64 {MY}
+  fakeram_256x128 {R0 MY}
   fakeregfile_64x64 {R0}
 }
 
@@ -56,3 +55,8 @@ set bump_pad 16.0
 
 # units whose placement is reported
 set unit_prefixes {u_cmd_queue u_vfu u_bcast u_vlu u_vsu u_cmp_unit u_ring_node u_cluster_regs u_reset_ctrl}
+
+# routing: the kit's layer adjustment, a setup margin for extraction, and a hold margin for flat timing
+set routing_adjustment 0.25
+set route_setup_margin 10
+set hold_margin 15
