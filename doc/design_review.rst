@@ -112,9 +112,10 @@ repository, named in the last column.
        before the rest of the top. The fallback is an outline of about
        320 x 245 um with the macros in R0.
      - Run record "Rotated SRAMs routed alone": the router found no access
-       point on the rotated pins (DRT-0073), so the fallback is open with
-       the customer; the grid and macros checks of sign-off on the first
-       full pass
+       point on the rotated pins (DRT-0073), so the cluster is now built on
+       the fallback, every SRAM upright at 477.360 x 318.330 um (run record
+       "R0 fallback floorplan"), and the shape is open with the customer;
+       the grid and macros checks of sign-off on the routed cluster
    * - 10
      - The lane outline was sized from the area before scan insertion:
        28,000 cells at 0.14 um2 give 51.5% before scan and about 56% after.

@@ -111,8 +111,51 @@ they are estimates.
      - 107,179 with lanes
      - 3fa9ab0
 
+   * - First full pass, clock tree
+     - lane
+     - clock tree, setup repaired
+     - +5.9
+     - 0
+     - not run
+     -
+     - not run
+     - 11,011 (47%)
+     - ddc6623
+   * - First full pass, global route
+     - lane
+     - global route, hold repaired
+     - -5.8
+     - -5.8
+     - +9.3
+     - 0
+     - not run
+     - 11,565 (49%)
+     - ddc6623
+   * - R0 fallback
+     - cluster
+     - detailed placement
+     - +19.3
+     - 0
+     - not run
+     - 361
+     - not run
+     - with lanes
+     - 3fa9ab0
+   * - R0 fallback, clock tree
+     - cluster
+     - clock tree
+     - -137.5
+     - -457.3
+     - -83.4 (SS), -60.2 (FF)
+     - 361
+     - not run
+     - with lanes
+     - 3fa9ab0
+
 The runs that decided something have their own records: First placement of both levels, Cluster outline at
-5:3, Rotated SRAMs routed alone, and Second placement of both levels.
+5:3, Rotated SRAMs routed alone, Second placement of both levels, Lane clock tree, and R0 fallback floorplan
+and the first cluster clock tree. Timing from the clock tree on is with propagated clocks; hold is at SS and
+FF. The first full pass's timing at global route rests on global-route parasitics, so it is an estimate.
 
 The picture ``cluster.png`` beside this table is generated: ``make cluster-picture`` draws it from the
-cluster database of the second placement (``flow/common/picture.tcl`` and ``flow/common/picture.py``).
+cluster database of the R0 fallback placement (``flow/common/picture.tcl`` and ``flow/common/picture.py``).
