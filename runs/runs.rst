@@ -152,10 +152,22 @@ they are estimates.
      - with lanes
      - 3fa9ab0
 
+   * - First full pass, detailed route
+     - lane
+     - detailed route, stopped in iteration 3
+     -
+     -
+     -
+     - 0
+     - 1,611 in iteration 3 (26,137 after iteration 0)
+     - 11,565 (49%)
+     - ddc6623
+
 The runs that decided something have their own records: First placement of both levels, Cluster outline at
-5:3, Rotated SRAMs routed alone, Second placement of both levels, Lane clock tree, and R0 fallback floorplan
-and the first cluster clock tree. Timing from the clock tree on is with propagated clocks; hold is at SS and
-FF. The first full pass's timing at global route rests on global-route parasitics, so it is an estimate.
+5:3, Rotated SRAMs routed alone, Second placement of both levels, Lane clock tree, R0 fallback floorplan and
+the first cluster clock tree, and First full pass. Timing from the clock tree on is with propagated clocks,
+and hold is at SS and FF. The first full pass's timing at global route rests on global-route parasitics, so
+it is an estimate.
 
 The picture ``cluster.png`` beside this table is generated: ``make cluster-picture`` draws it from the
 cluster database of the R0 fallback placement (``flow/common/picture.tcl`` and ``flow/common/picture.py``).

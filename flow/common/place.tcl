@@ -7,8 +7,13 @@ read_constraints
 apply_flow_settings
 estimate_parasitics -placement
 
-# Repair slew and capacitance, then legalize
+# Repair slew and capacitance, then legalize. The functional constraints hold scan_en at 0, and repair leaves a
+# constant net alone, so the case is lifted for this step. Otherwise scan_en stays one net of some 7,700 pins
+# in the lane and 10,900 in the cluster, which the detailed router warns about (DRT-0120) and which came with
+# detailed routing iterations of about 50 minutes in the first full pass.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Repair setup against ideal clocks on the legal placement, so that legalization costs no slack afterwards.

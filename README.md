@@ -14,16 +14,21 @@ and placed four times in `vpu_cluster`). The specification is
 
 ## Status
 
-**Not signed off.** This is the first full pass. Both levels have their clock
-trees and hold repair; the lane is globally routed with no overflow and is
-being detail-routed, and the cluster follows it. The whole sign-off runs, flat
-timing and IR drop on routed data are not done yet (see Open).
+**Not signed off.** This is the first full pass, and it has not reached GDS.
+Both levels have their clock trees and hold repair. The lane routed globally
+with no overflow, but its detailed routing did not converge in the time there
+was (1,611 violations in the fourth iteration, about 50 minutes an iteration;
+run: first full pass). The unbuffered 7,700-pin `scan_en` net is one cause
+that the router names, and the placement stage now buffers it. The cluster
+reached global routing. The whole sign-off runs, flat timing and IR drop on
+routed data are not done yet (see Open).
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
 | Lane setup WNS at global route (SS, 5% OCV, 30 ps, propagated clock) | 0 or better | -5.8 ps, TNS -5.8 ps (estimate) | f9665dd, first full pass |
 | Lane hold WNS at global route (SS and FF) | 0 or better | +9.3 ps, after 6,885 hold buffers (estimate) | f9665dd, first full pass |
 | Lane global route overflow | 0 | 0 (33% of tracks used) | f9665dd, first full pass |
+| Lane detailed route violations | 0 | 1,611, stopped in the fourth iteration | f9665dd, first full pass |
 | Cluster placed WNS, on the lane abstract (estimate) | 0 or better | +19.3 ps, TNS 0 | 32fb8e4, R0 fallback |
 | 128-element VMAC | 16 cycles | 16 cycles | 019eded, `+test=sustained` |
 | Load stream | 128 bits per cycle | 128 | 019eded, `+test=sustained` |
@@ -80,8 +85,11 @@ Open:
   against 260 ps (the far lane pin is about 510 um of wire from the port), and
   the lane's own tree takes up to about 320 ps from its pin against 300 ps, so
   insertion from the port is about 715 ps against the requirement's 595 ps.
-- The lane's and the cluster's detailed routing, GDS, the whole sign-off run
-  at each level, flat timing, IR drop on both rails, the routed lane's
+- Routing. The lane's detailed routing did not converge (above), and the
+  cluster's global routing needed over 20 extra iterations to remove overflow.
+  Both carry an unbuffered `scan_en` net (7,754 and 10,923 pins), which the
+  placement stage now buffers; that change has not been routed yet.
+- Not run: GDS, the whole sign-off run at each level, flat timing, IR drop on both rails, the routed lane's
   utilization (45.6% placed against 53%), and the scan and power scripts on
   the final netlists.
 - Icarus 13 cannot elaborate the lane sources themselves (member selects of
