@@ -75,6 +75,10 @@ asynchronous reset pin, which a buffer cannot mend::
 
     final |       0 |    5077 |            0 |    +1.1% | -55.244 | -103.399 | u_reset_ctrl.core_sync_rst_n_reg/RESETN
 
+That path is asynchronous by design, since the synchronizer is there to take ``core_rst_n`` in at any time,
+but the functional constraints time ``core_rst_n`` as a synchronous input. Its constraint is to become a
+max-delay bound without a hold check in the next pass; it stands in ``signoff/pending`` until then.
+
 The cluster's ``scan_en`` has 10,923 pins (``DRT-0120`` again), and global routing needed more than 20 extra
 iterations to remove overflow. The placement fix above applies to the cluster too.
 
