@@ -38,9 +38,9 @@ routed data are not done yet (see Open).
 | Coverage, lines and branches | at least 90% | cluster 99.8% and 99.4%, lane 99.8% and 99.1% | 019eded, CI |
 | Lane cells | about 28,000 | 73,022 synthesized, 82,625 after hold repair | f9665dd, first full pass |
 | Top's own cells | about 15,000 | 47,545 synthesized, 50,562 placed | 32fb8e4, R0 fallback |
-| SLVT share | at most 32% per level | lane 18.3%, top 9.3% (placed) | own script, second placement |
+| SLVT share | at most 32% per level | lane 17.7% at global route, top 10.0% after its clock tree | own script, f9665dd and 32fb8e4, first full pass |
 | Cluster shape | about 5:3 | 477.360 x 318.330 um (1.50), R0 fallback | 32fb8e4, R0 fallback |
-| Lane utilization | 53% on the final routed lane | 45.6% placed (not routed) | own script, second placement |
+| Lane utilization | 53% on the final routed lane | 49.0% at global route (cells 10,351 um2, banks 1,124 um2); the same area gives 53% in 104.976 x 210.060 um | own script, f9665dd, first full pass |
 | Insertion from `core_clk`, 5% late derate | at most 595 ps | about 715 ps at the lanes' registers (estimate) | 32fb8e4, R0 fallback |
 | Port to lane pin, spread at the lane pins | 260 ps, 15 ps | 332 to 372 ps, 0.7 ps | 32fb8e4, R0 fallback |
 | Lane pin to lane registers, skew inside a lane | 300 ps, 40 ps | 300 to 355 ps from the driven pin, 55 ps spread (placement estimate) | f9665dd, lane clock tree |
@@ -90,7 +90,7 @@ Open:
   Both carry an unbuffered `scan_en` net (7,754 and 10,923 pins), which the
   placement stage now buffers; that change has not been routed yet.
 - Not run: GDS, the whole sign-off run at each level, flat timing, IR drop on both rails, the routed lane's
-  utilization (45.6% placed against 53%), and the scan and power scripts on
+  utilization (49.0% at global route against 53%), and the scan and power scripts on
   the final netlists.
 - Icarus 13 cannot elaborate the lane sources themselves (member selects of
   arrays of structs, selects after a variable index), so
