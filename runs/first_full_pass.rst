@@ -64,7 +64,10 @@ The router's own warning names one cause::
 The functional constraints hold ``scan_en`` at 0, and repair leaves a constant net alone, so the scan enable
 reached every scan flip-flop and clock gate as one net. The placement stage now lifts that case for its
 slew and capacitance repair, so that ``scan_en`` is buffered into a tree, and the lane was started again from
-placement. Whether this alone brings the iteration time down is not known yet. The 6,885 hold buffers, most
+placement (commit 008e4cb). Placement then met setup at +19.3 ps with 74,562 cells (+3.9 ps and 74,136
+before), the clock tree stage ended at -0.3 ps, hold repair inserted 6,881 buffers, and the router's pin
+access no longer warned of a large net. Detailed routing of this version was not run, so whether it brings
+the iteration time down is not known yet. The 6,885 hold buffers, most
 of them on scan inputs next to their flip-flops, add to the M2 pin density, and are the next thing to look at.
 
 Cluster
@@ -79,8 +82,8 @@ That path is asynchronous by design, since the synchronizer is there to take ``c
 but the functional constraints time ``core_rst_n`` as a synchronous input. Its constraint is to become a
 max-delay bound without a hold check in the next pass; it stands in ``signoff/pending`` until then.
 
-The cluster's ``scan_en`` has 10,923 pins (``DRT-0120`` again), and global routing needed more than 20 extra
-iterations to remove overflow. The placement fix above applies to the cluster too.
+The cluster's ``scan_en`` has 10,923 pins (``DRT-0120`` again), and global routing still had overflow after 34 of
+its 50 extra iterations, when the pass ended. The congestion map was not read. The placement fix above applies to the cluster too.
 
 What was not run
 ----------------

@@ -19,7 +19,9 @@ Both levels have their clock trees and hold repair. The lane routed globally
 with no overflow, but its detailed routing did not converge in the time there
 was (1,611 violations in the fourth iteration, about 50 minutes an iteration;
 run: first full pass). The unbuffered 7,700-pin `scan_en` net is one cause
-that the router names, and the placement stage now buffers it. The cluster
+that the router names. The placement stage now buffers it, and the lane
+placed again met setup (+19.3 ps) without the router's large-net warning, but
+that version was not detail-routed. The cluster
 reached global routing. The whole sign-off runs, flat timing and IR drop on
 routed data are not done yet (see Open).
 
@@ -86,7 +88,7 @@ Open:
   the lane's own tree takes up to about 320 ps from its pin against 300 ps, so
   insertion from the port is about 715 ps against the requirement's 595 ps.
 - Routing. The lane's detailed routing did not converge (above), and the
-  cluster's global routing needed over 20 extra iterations to remove overflow.
+  cluster's global routing still had overflow after 34 extra iterations.
   Both carry an unbuffered `scan_en` net (7,754 and 10,923 pins), which the
   placement stage now buffers; that change has not been routed yet.
 - Not run: GDS, the whole sign-off run at each level, flat timing, IR drop on both rails, the routed lane's
