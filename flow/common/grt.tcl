@@ -8,11 +8,13 @@ read_constraints
 apply_flow_settings
 
 # Buffer every data port at its pin, so that the outside sees one known cell on each. Gated scan outputs are
-# constant under the functional case on scan_en, and buffer_ports skips a constant port, so the case is lifted
-# for this step.
-unset_case_analysis [get_ports scan_en]
+# constant under the functional case on scan_en, and buffer_ports skips a constant port or an input under case
+# analysis, so the case on scan_en and test_mode is lifted for this step (the cluster's fifth pass left
+# test_mode's port driving the four lanes' fanout buffers across 400 um, 1.3 ns of slew).
+set case_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $case_ports
 buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $case_ports
 
 # Give each load of a tie cell its own tie beside it. Constant outputs share one tie after synthesis, so
 # without this a single tie drives port buffers across the die.
@@ -25,6 +27,39 @@ foreach master $tie_masters {
   repair_tie_fanout $library/$master/$output
 }
 
+# A level that sets isolate_scan_hops gives each scan input that shares its driver's net with functional
+# loads a delay cell of its own at the scan input, before the hold repair. The repair puts its cells at the
+# driver of the missing endpoint's net, so a scan hop's delay would otherwise land in front of the functional
+# loads as well (the cluster's fifth pass: 1,408 functional loads behind the hold cells of scan hops, and the
+# load staging queue's -51.3 ps setup miss behind one of them, run record 'Fifth full pass: the cluster's
+# route and sign-off').
+proc isolate_scan_hops {cell prefix} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL"} continue
+    set net [$si getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set functional 0
+    set driver_inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_inst [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        set functional 1
+      }
+    }
+    if {!$functional || $driver_inst eq ""} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list [$inst getName]/SI] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    incr count
+  }
+  return $count
+}
+
 # Repair hold at both corners on placement parasitics. On global-route parasitics the repair took over an hour
 # with no progress, because each inserted buffer reroutes its nets.
 # The kit's delay cells (HB*), which the level's list bars with the other *xp* cells, serve hold repair alone:
@@ -33,6 +68,12 @@ foreach master $tie_masters {
 estimate_parasitics -placement
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
+if {[info exists isolate_scan_hops] && $isolate_scan_hops} {
+  set hops [isolate_scan_hops [get_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]] scan_hop]
+  puts "grt: $hops scan inputs given a delay cell of their own"
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
 # Repair hold in shift too where the scan ports are gated: the functional case holds the gates shut, so the

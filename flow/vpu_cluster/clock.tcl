@@ -148,11 +148,15 @@ proc legalize {} {
 }
 legalize
 
-# Route the hand-placed stages, from the port to the lane pins, at double width and spacing on M4 to M7
+# Route the hand-placed stages, from the root buffer to the leaf buffers below the lane pins, at double width
+# and spacing on M4 to M7. The net from the port and the leaf nets into the lane pins keep the default rule:
+# the wide wire cannot reach the port's M4 pin or a lane pin beside the lane's obstructions as a plain
+# rectangle, and those were the seven violations that the cluster's detailed route of the fifth pass could not
+# remove in 64 iterations (run record 'Fifth full pass: the cluster's route and sign-off').
 create_ndr -name clock_trunk -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing {M4:M7 0.064}
-set trunk_nets [list $port_net]
+set trunk_nets {}
 foreach inst $placed_buffers {
-  if {![string match clock_leaf* [$inst getName]] && ![string match clock_pair* [$inst getName]] &&
+  if {![string match clock_pair* [$inst getName]] &&
       ![string match clock_hub* [$inst getName]] && ![string match clock_trunk* [$inst getName]]} continue
   lappend trunk_nets [output_net $inst]
 }

@@ -90,3 +90,11 @@ set block_fanout_buffer BUFx4_ASAP7_75t_R
 
 # clock: the trunk's buffered stages stand about this far apart (um)
 set trunk_segment 180.0
+
+# Scan inputs that share a net with functional loads may get a delay cell of their own before the hold repair
+# (flow/common/grt.tcl). A trial on the fifth pass's clock tree (run record 'Fifth full pass: the cluster's
+# route and sign-off') took the load staging queue's misses off the list (worst register-to-register setup
+# -51.3 to -35.5 ps, TNS -828.1 to -783.8 ps, WNS -90.1 to -91.4 ps on the clock gate enables) for 10,629 more
+# delay cells, since it gives one to every shared scan input and not only to those that miss hold. It stays off
+# until it is narrowed to the scan inputs that miss hold.
+set isolate_scan_hops 0

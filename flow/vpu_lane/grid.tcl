@@ -26,6 +26,42 @@ add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -numbe
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -number_of_straps $extra_m6 \
   -offset [expr {[snap $mac_south 5.4 $core_margin] + 2.7 + 0.513 - $core_margin}]
 
+# Row ends beside a bank column: the rows stop at the column's halo, and the core straps are cut over the
+# banks. Where the last whole core strap pair stands more than half a pitch from the halo, the cells at the row
+# ends hang on the follow-pin rails alone; the fifth full pass's lane read 0.58% of drop there at the east
+# column's clock buffer against the lane's 0.4% (run record 'Fifth full pass'). Each column whose gap is too
+# wide gets one more pair of core straps, its ground strap 0.4 um clear of the halo.
+set strap_pair_width [expr {0.12 + 0.072 + 0.12}]
+set first_strap [expr {$core_margin + 0.3}]
+foreach bank [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $inst : [continue]}
+}]] {
+  set box [$bank getBBox]
+  set bank_west [ord::dbu_to_microns [$box xMin]]
+  set bank_east [ord::dbu_to_microns [$box xMax]]
+  if {$bank_west > $die_width / 2.0} {
+    # east column: rows end at the halo's west edge; the last whole strap pair stands west of it
+    set row_end [expr {$bank_west - $macro_halo}]
+    set last [expr {[snap [expr {$row_end - $strap_pair_width}] 5.4 $first_strap]}]
+    set gap [expr {$row_end - ($last + $strap_pair_width)}]
+    set extra [expr {$row_end - 0.4 - $strap_pair_width}]
+  } else {
+    # west column: rows start at the halo's east edge; the first whole strap pair stands east of it
+    set row_end [expr {$bank_east + $macro_halo}]
+    set first [expr {[snap $row_end 5.4 $first_strap] + 5.4}]
+    set gap [expr {$first - $row_end}]
+    set extra [expr {$row_end + 0.4}]
+  }
+  set key [format %.3f $extra]
+  if {$gap > 2.7 && ![info exists row_end_straps($key)]} {
+    set row_end_straps($key) 1
+    puts [format "grid: row-end straps at x = %.3f um, %.2f um from the last core strap pair to the halo of %s" \
+      $extra $gap [$bank getName]]
+    add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+      -offset [expr {$extra - $core_margin}]
+  }
+}
+
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
