@@ -33,7 +33,7 @@ The seven that stayed are all on the clock trunk's double-width rule (``7_route.
 
 Each leaf net reaches its lane's ``core_clk`` pin at the lane's south edge at 0.12 um, beside the lane's
 obstruction, and the port net meets the M4 port pin with a 0.12 um wire that the router can only draw as a
-notched shape. More iterations cannot remove either. The clock script now leaves the port net and the four
+notched shape. More iterations cannot remove either. The route's log has no DRT-0073 (a pin without an access point), at the staging SRAMs or elsewhere. The clock script now leaves the port net and the four
 leaf nets at the default rule and keeps the double width for the trunk, hub and pair stages, for the next
 cluster build; this route is left with the seven (pending row ``vpu_cluster:routing:*``).
 
@@ -143,5 +143,81 @@ the new pair is not measured. The grid change is committed, so the next lane bui
 Sign-off
 --------
 
-The cluster's whole run (``signoff run signoff/vpu_cluster.toml --record``) started on the final layout at
-18:14; its result is added here when it ends.
+The cluster's whole run, ``signoff run signoff/vpu_cluster.toml --record``, on the final layout (flow files of
+272ebfd, pending list of e528392, whose port buffer row the run found stale and which is removed after it),
+every check in one run::
+
+    PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+          placement, grid, power, parasitics, corners, drc, lvs, constrained, exceptions, sdc
+    N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
+    OPEN  slack        37 of 42 items passed
+    FAIL  electrical   7 of 14 items passed
+    FAIL  clocks       13 of 16 items passed
+        fail port_skew/func/SS/core_clk: 0.052994 ns (at most 0.050863), axi_wdata[106]_reg/CLK at 0.6054,
+             mean 0.6584; 12 of 1010 port registers over
+        fail slew/func/TT: 173.96 ps (at most 60), u_vlu.u_staging.g_held[0].beat[8]_reg/CLK; 19 of 10715 pins over
+        fail slew/shift/TT: the same
+
+The two clock items stand in ``signoff/pending`` after the run; the leaf behind the 19 slow clock pins was
+not read in this pass. At this landing, 2 h 9 min into the run, ``ir``,
+``macros``, ``routing``, ``levels``, ``goals`` and ``record`` had not ended: the drop analysis waits for the
+timing audit's memory, and no verdict line was printed. The run can end no better than SIGNOFF FAIL, since
+``electrical`` failed on a stale pending row; its IR figures, the run's verdict and the ``--record`` update
+of ``runs/signoff.csv`` are not in this landing.
+
+The parts that decide the next build::
+
+    OPEN  slack        37 of 42 items passed
+        fail setup/func/SS: -0.08354 ns (at least 0), axi_wready to u_vsu.g_wbuf[0].u_buffer_cg.u_icg/ENA;
+             6 of 22993 endpoints miss, by 0.2382 ns in all
+        fail hold/func/FF: -0.010251 ns (at least 0), u_cluster_regs.scratch[21]_reg/QN to
+             u_vsu.g_rx_lane[1].g_rx_slot[3].slot_data[5]_reg/SI; 23 of 22993 endpoints miss, by 0.06944 ns in all
+        (hold/func/TT, hold/shift/TT and hold/shift/FF the same path: -3.4, -3.4 and -10.3 ps)
+    FAIL  electrical   7 of 14 items passed
+        fail pending/port_buffers: nothing fails under the pending row vpu_cluster:electrical:port_buffers
+        fail slew/func/SS: 25 pins over; worst block_fanout_3031/A 1.453 ns (at most 0.32), output5485/A 1.408 ns
+    PASS  drc          3 of 3 items passed   (the deck ran on 317 of the die's 1581 windows)
+    PASS  lvs, power, parasitics, corners, placement, gatesim, equiv, rtl, mutants, coverage, bench
+
+The port buffer row was written before the run on a check of the global-route database that counted the
+input ports with two or four buffers behind them (``scan_en``, ``test_mode``) as unbuffered; sign-off counts
+them as buffered, so nothing failed under the row, and the check failed on the stale row. The slew items
+are open under their row, so the electrical check's only failure is the stale row.
+
+Project scripts on the routed cluster
+-------------------------------------
+
+- Flat timing (``make flat-timing`` on sign-off's views of both levels, each lane's SPEF under its instance):
+  FAIL, setup -67.4 ps at func SS (TNS -165.0 ps), all on four clock gate enables (``u_vsu.g_wbuf[0]``,
+  ``u_vsu.u_head_cg``, ``u_vsu.g_wbuf[1]``, ``u_cmp_unit.g_backlog[1]``); the lanes' reset and count-clear
+  inputs, which the fourth pass missed by 136.3 ps through one driver, are off the list now that each lane
+  has its own buffer.
+  Hold -10.3 ps (TNS -64.2 ps) at FF in func and in shift, on the scan inputs that sign-off names; 60
+  problems in all, counting tool warning 1010 in each session.
+- Clock insertion (``make clock-insertion``, func SS): FAIL, 13 problems::
+
+      Group     Registers       Pin  Earliest    Latest      Mean
+      top           10592         -     615.0     775.8     703.0
+      u_lane_0       7699     402.6     673.8     751.6     697.1
+      u_lane_1       7699     395.0     665.1     742.9     688.4
+      u_lane_2       7699     387.0     656.8     734.6     680.0
+      u_lane_3       7699     381.9     651.7     729.4     675.0
+
+  Port to registers 775.8 ps (derated) against 595 ps, skew across lanes and top 160.8 ps against 100 ps,
+  port to lane pins 381.9 to 402.6 ps against 260 ps and 20.7 ps apart against 15 ps, pin to registers 312.5
+  to 313.2 ps against 300 ps and skew inside a lane 74 ps against 40 ps. The trunk reaches the lane pins
+  about 140 ps later than the plan's 260 ps; the estimate at the clock tree stage was 372 ps.
+- Power comparison (``make power-compare``, routed netlists at SS): lane PASS, virus 14.371 against
+  sustained 9.803 mW of standard-cell power (internal 8.311, switching 4.750, leakage 1.309, clock 2.793;
+  banks 21.765 mW on typical-only views); the top's own cells FAIL as whole runs, virus 10.482 against
+  sustained 11.238 mW (internal 5.905, switching 3.486, leakage 1.091, clock 4.543; SRAMs 19.285 mW on
+  typical-only views), and 16.531 mW over the virus window alone. The virus run's preload, store and ring
+  phases leave the top idle for most of its 14,278 ns.
+- SLVT share (``make slvt``): lane 16.06% (13,383 of 83,317 cells), cluster 9.49% (6,263 of 65,963), limit 32%.
+- Scan shift (``make scan-lane``, ``make scan-cluster``): all 4 lane chains and all 20 cluster chains flush on
+  the final netlists.
+- Not run in this landing: the IR margin script and the IR maps, which need the cluster's drop analysis of
+  this run, and so the hand-off's check. ``make handoff``'s views were built from the final databases
+  (both GDS, LEF and Liberty at SS, TT and FF of both levels, netlists with and without physical cells,
+  SPEF at each corner from sign-off's parasitics, and both modes' SDC); the hand-off check finds only the two
+  IR maps missing and leaves the contents uncompared while they are.

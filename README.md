@@ -10,7 +10,7 @@ and placed four times in `vpu_cluster`). The specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Cluster of the fifth full pass at global routing, 507 x 303 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
+![Routed cluster of the fifth full pass, 507 x 303 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
 
 ## Status
 
@@ -18,11 +18,13 @@ and placed four times in `vpu_cluster`). The specification is
 as goals: the lane at 106.272 x 212.490 um (53%) and the cluster at 5:3 (507.006 x 303.480 um, 1.671) with the
 load staging SRAMs at the west end. The lane's whole `signoff run` gives **SIGNOFF OPEN**: 28 checks pass, and
 its static IR drop, 0.58% (VDD) and 0.57% (VSS) against its 0.4% share at the ends of the rows beside the east
-bank column, stands in `signoff/pending` with its cause. The cluster was
-placed, given its new clock trunk and routed globally with no overflow (setup -90.1 ps on clock gate enables,
-hold +15 ps); its detailed route was stopped by the machine's out-of-memory killer, and its second start did
-not end within the session, so the cluster has no sign-off result in this pass (run record "Fifth full pass",
-[runs/fifth_full_pass.rst](runs/fifth_full_pass.rst)).
+bank column, stands in `signoff/pending` with its cause. The cluster is now routed, with 7 router violations
+left on the clock trunk's double-width rule at the `core_clk` port and at the four lane pins, setup -100.3 ps
+and hold -10.3 ps by the flow's own extraction; its whole `signoff run` had not ended at this landing and can end no better than SIGNOFF FAIL, since its `electrical` check failed on a stale pending row (run record "Fifth
+full pass: the cluster's route and sign-off", [runs/fifth_pass_cluster.rst](runs/fifth_pass_cluster.rst)).
+The fixes found on this layout (a strap pair at the lane's east row ends, the port and lane-pin clock nets at
+the default rule, a port buffer on `test_mode`) are committed for the next build of both levels, which was
+not run in this pass. Release 1.0 is not made.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
@@ -33,13 +35,24 @@ not end within the session, so the cluster has no sign-off result in this pass (
 | Lane static IR drop | 0.4% per rail (the lane's share) | 0.58% VDD (3.65 mV), 0.57% VSS (3.59 mV) at the east bank's clock buffer (open) | fifth full pass |
 | Lane power under the virus, SS | (for IR) | 57.49 mW (internal 35.39, switching 10.39, leakage 1.71, banks 31.91) | 3c8a320, fifth full pass |
 | Lane clock, sign-off | built tree; plan: 300 ps pin to registers, 40 ps skew | `clocks` passes: latency 290.7 ps at SS, skew 51.4 ps (over the plan's 40 ps), clock slew 39.2 ps | 3c8a320, fifth full pass |
-| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 14.371 against 9.803 mW (1.47 x), PASS; top's own cells 9.603 against 10.308 mW on whole runs, FAIL (15.209 mW over the virus window), measured at global routing (open) | own script `make power-compare`, fifth full pass |
+| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 14.371 against 9.803 mW (1.47 x), PASS; top's own cells on the routed cluster 10.482 against 11.238 mW on whole runs, FAIL, and 16.531 mW over the virus window (open) | own script `make power-compare`, fifth full pass |
 | Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | fifth full pass |
 | Lane detailed route | 0 violations | 0 after seven iterations, 1 h 39 min on 10 threads, 26.3 GB | fifth full pass |
 | Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | e374399, floorplan check `make ci-cluster-floorplan` |
 | Cluster global route | no overflow, setup near 0 | no overflow (13.8% of the tracks); setup -90.1 ps (TNS -828.1 ps) on clock gate enables behind the AXI ready inputs; hold +15.0 ps | 1f738c1, fifth full pass |
-| Cluster staging SRAM pin access | no DRT-0073 | none at global routing's pin access | fifth full pass |
-| Cluster detailed route, sign-off, IR drop, flat timing, clock insertion | see the requirements | not measured in this pass: the detailed route was killed for memory at iteration 1 | fifth full pass |
+| Cluster staging SRAM pin access | no DRT-0073 | none in the detailed route | 272ebfd, fifth full pass, cluster route |
+| Cluster detailed route | 0 violations | 7 after 64 iterations (3 h 58 min on 14 threads, 28.4 GB), all on the clock trunk's double-width rule at the `core_clk` port and the lane pins (open; fix committed for the next build) | 272ebfd, fifth full pass, cluster route |
+| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup -100.3 ps (TNS -345.6 ps after 430 SLVT swaps), hold -10.3 ps at FF on 28 scan inputs (open) | 272ebfd, fifth full pass, final stage |
+| Cluster, whole sign-off run | SIGNOFF PASS | not ended at this landing; 21 checks pass, `slack` open, `electrical` FAIL on a stale pending row (its slew items open), `clocks` FAIL (clock slew 174 ps at TT on 19 pins against 60, port skew 53.0 ps against 50.9); `ir`, `macros`, `routing`, `levels`, `goals` and `record` had not ended | e528392, fifth full pass, `signoff run signoff/vpu_cluster.toml --record` |
+| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup -83.5 ps at func SS (6 endpoints, TNS -238.2 ps) on clock gate enables behind `axi_wready`; hold -10.3 ps at FF on 23 scan inputs (open) | same run |
+| Cluster electrical, sign-off | no slew, capacitance or fanout violation | 25 pins over 320 ps at SS, worst 1.45 ns on `test_mode`'s unbuffered port net and 1.41 ns at the `scan_out` port buffers (open); capacitance passes | same run |
+| Cluster DRC and LVS, sign-off | clean | `drc` passes on 317 of 1,581 windows, `lvs` passes | same run |
+| Cluster static IR drop | 2.0% per rail (the top's share) | not measured: the run's drop analysis had not ended at this landing; the fourth pass read 8.20% and 10.48% on its 1.454 outline | same run |
+| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | not run (needs the cluster's drop analysis) | own script `make ir-margin`, fifth full pass |
+| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | setup -67.4 ps at func SS (TNS -165.0 ps) on four clock gate enables; the lanes' reset and count-clear inputs now pass ; hold -10.3 ps at FF in func and shift (open) | own script `make flat-timing`, fifth full pass |
+| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; port to lane pins 260 ps within 15 ps | 775.8 ps; 160.8 ps; 381.9 to 402.6 ps, 20.7 ps apart; pin to registers 313 ps against 300, skew inside a lane 74 ps against 40 (open) | own script `make clock-insertion`, fifth full pass |
+| SLVT share | at most 32% | lane 16.06%, cluster 9.49% | own script `make slvt`, fifth full pass |
+| Scan shift | every chain flushes | lane 4 chains and cluster 20 chains flush on the final netlists | own scripts `make scan-lane`, `make scan-cluster`, fifth full pass |
 | 128-element VMAC | 16 cycles | 16 cycles | 019eded, `+test=sustained`; sign-off bench, fifth full pass |
 | Load stream | 128 bits per cycle | 128 | 019eded, `+test=sustained` |
 | Store stream | 128 bits per cycle | 128 | 019eded, `+test=sustained` |
@@ -64,35 +77,43 @@ Closed at this stage:
   row, in CI, and rejects the fourth pass's 1.454 outline.
 - The lane's routed layout passes every sign-off check but its IR drop: timing at every corner and mode,
   electrical, clocks, routing, DRC, LVS, gate-level simulation, power and mutants.
+- The cluster is routed on the 5:3 outline: sign-off's DRC (sampled windows), LVS, grid, placement, power,
+  parasitics, corners, equivalence, RTL match, gate-level simulation, mutants and coverage pass on it, and
+  the staging SRAMs route with no pin access failure.
+- The lanes' reset and count-clear inputs, each now with its own driver, pass flat timing; both levels' scan
+  chains flush; the SLVT share is 16.06% (lane) and 9.49% (cluster) against 32%.
 - Every testbench run passes on the RTL, and sign-off's `lock`, `design`, `bench` and `coverage` pass at both
   levels, in CI. The memory ordering is model-checked (`make model`), and each review finding has its
   covering run ([doc/design_review.rst](doc/design_review.rst)).
 - The project's own scripts reject their bad inputs: scan shift, flat timing and clock insertion, IR margin,
   power comparison, utilization and SLVT share, the bump feed points, the floorplan outline, the hand-off
   folder and the IR maps.
-- The flow now gives each lane its own buffer on the nets that reach all four (reset, count clear and
-  select), a tie cell to each tie load, port buffers to the gated scan outputs, and hold repair in shift.
 
-Open:
+Open (each with its best figure above and its cause in `signoff/pending` or the run record):
 
-- The lane's IR drop: 0.58% and 0.57% against 0.4%, on 106 of 449,073 terminals at the ends of the rows
-  that stop at the east bank column, which only the follow-pin rails feed from the last core strap 3 um away.
-  The fix is a strap there or the bank clock buffers beside a core strap, in the next lane build.
-- The cluster: detailed route, final stage, sign-off, IR drop against the new grid, flat timing and clock
-  insertion were not reached in this pass. At global routing, the clock gates whose enables come from the
-  AXI ready inputs miss setup by up to 90 ps, because their clock now arrives one hub stage earlier (the
-  clock gates' tap was moved ahead of the hub to bring the gated leaves to the lanes' arrival).
-- The lane's clock: sign-off reads 290.7 ps of latency and 51.4 ps of skew inside the lane, against the
-  plan's 300 ps and 40 ps; the flat figures need the routed cluster.
-- The power comparison of the top's own cells judges whole runs, where the virus run's preload and store
-  phases leave the top idle: 9.603 against 10.308 mW (on the cluster at global routing); over the virus
-  window the top draws 15.209 mW.
+- The lane's IR drop: 0.58% and 0.57% against 0.4%, at the ends of the rows that stop at the east bank
+  column, 3.3 um from the last core strap. The grid script now adds a strap pair there; a lane built with it
+  routed globally with no overflow and unchanged timing, but its drop needs the routed lane of the next build.
+- The cluster's clock: the trunk reaches the lane pins at 382 to 403 ps against 260 ps, so the whole insertion
+  is 776 ps against 595 ps and the skew across lanes and top 161 ps against 100 ps. The next build needs the
+  trunk re-derived from the routed wire (doc/plan.rst, Clocking).
+- The cluster's setup at the clock gates behind the AXI ready inputs (-83.5 ps in sign-off), whose gates take
+  their clock from the hub's input; its hold at FF on 23 scan inputs (-10.3 ps); 9,641 delay cells, nearly
+  all on scan hops, and 1,408 functional loads behind them (run record "Fifth full pass: the cluster's route
+  and sign-off").
+- The cluster's slew: `test_mode`'s port had no buffer (fixed in the global route stage for the next build)
+  and the `scan_out` ports stand on the west edge far from the chains' ends (a pin-plan change for the next
+  floorplan); 7 router violations on the clock's double-width rule at the port and the lane pins (fixed in
+  the clock script for the next build).
+- The power comparison of the top's own cells judges whole runs, where the virus run leaves the top idle for
+  most of its length: 10.482 against 11.238 mW on the routed cluster, 16.531 mW over the virus window.
 - Size: with `NUM_MAC` = 2 the lane is 2.6 times and the top 3.2 times the requirements' estimates; nothing
   was padded or cut, and the locked cell limits are twice the estimates (`signoff/pending`).
+- `make signoff` from a clean checkout and release 1.0 were not run: the next lane and cluster builds carry
+  the fixes above, and a clean rebuild of both levels took about 9 h of flow (the cluster's detailed route alone 4 h) and 3 h of sign-off in this pass, more than a session on this machine.
 - The route ECO stage (`7_eco`) stays outside the chain, and Icarus 13 cannot elaborate the lane sources, so
   the four-state check runs on the Yosys-elaborated RTL.
-- The hand-off (`make handoff`) and the IR maps (`make ir-maps`) are written and their self-tests pass, but
-  they need the final databases of both levels, so no hand-off folder or map exists for this pass.
+- CI (`.ci/run`) took 21 to 22 minutes on this machine, against about 20.
 
 ## Using the repository
 
