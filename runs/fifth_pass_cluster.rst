@@ -159,10 +159,17 @@ every check in one run::
         fail slew/shift/TT: the same
 
 The two clock items stand in ``signoff/pending`` after the run; the leaf behind the 19 slow clock pins was
-not read in this pass. At this landing, 2 h 9 min into the run, ``ir``,
-``macros``, ``routing``, ``levels``, ``goals`` and ``record`` had not ended: the drop analysis waits for the
+not read in this pass. The drop analysis of the 5:3 grid then ended::
+
+    OPEN  ir           1 of 2 items passed, 8348 s
+        fail drop/VDD: 2.8205 % (at most 2), 17.8 mV at u_vsu.u_stage_low.u_mem (481.162, 14.496)
+
+VSS passed within 2% (its figure is in the run's report, not yet written at landing). Against the fourth
+pass's 8.20% and 10.48%, the grid redesigned from the current brings the drop to the store staging SRAM in
+the southeast corner, the one place still over; its feed is left for the next grid.
+At this landing, 2 h 20 min into the run, ``macros``, ``routing``, ``levels``, ``goals`` and ``record`` had not ended: the drop analysis waits for the
 timing audit's memory, and no verdict line was printed. The run can end no better than SIGNOFF FAIL, since
-``electrical`` failed on a stale pending row; its IR figures, the run's verdict and the ``--record`` update
+``electrical`` failed on a stale pending row; the run's verdict and the ``--record`` update
 of ``runs/signoff.csv`` are not in this landing.
 
 The parts that decide the next build::
@@ -216,8 +223,8 @@ Project scripts on the routed cluster
 - SLVT share (``make slvt``): lane 16.06% (13,383 of 83,317 cells), cluster 9.49% (6,263 of 65,963), limit 32%.
 - Scan shift (``make scan-lane``, ``make scan-cluster``): all 4 lane chains and all 20 cluster chains flush on
   the final netlists.
-- Not run in this landing: the IR margin script and the IR maps, which need the cluster's drop analysis of
-  this run, and so the hand-off's check. ``make handoff``'s views were built from the final databases
+- Not run in this landing: the IR margin script and the IR maps, which read the run's report as well as its
+  voltage files, and so the hand-off's check. ``make handoff``'s views were built from the final databases
   (both GDS, LEF and Liberty at SS, TT and FF of both levels, netlists with and without physical cells,
   SPEF at each corner from sign-off's parasitics, and both modes' SDC); the hand-off check finds only the two
   IR maps missing and leaves the contents uncompared while they are.

@@ -43,12 +43,12 @@ not run in this pass. Release 1.0 is not made.
 | Cluster staging SRAM pin access | no DRT-0073 | none in the detailed route | 272ebfd, fifth full pass, cluster route |
 | Cluster detailed route | 0 violations | 7 after 64 iterations (3 h 58 min on 14 threads, 28.4 GB), all on the clock trunk's double-width rule at the `core_clk` port and the lane pins (open; fix committed for the next build) | 272ebfd, fifth full pass, cluster route |
 | Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup -100.3 ps (TNS -345.6 ps after 430 SLVT swaps), hold -10.3 ps at FF on 28 scan inputs (open) | 272ebfd, fifth full pass, final stage |
-| Cluster, whole sign-off run | SIGNOFF PASS | not ended at this landing; 21 checks pass, `slack` open, `electrical` FAIL on a stale pending row (its slew items open), `clocks` FAIL (clock slew 174 ps at TT on 19 pins against 60, port skew 53.0 ps against 50.9); `ir`, `macros`, `routing`, `levels`, `goals` and `record` had not ended | e528392, fifth full pass, `signoff run signoff/vpu_cluster.toml --record` |
+| Cluster, whole sign-off run | SIGNOFF PASS | not ended at this landing; 21 checks pass, `slack` and `ir` open, `electrical` FAIL on a stale pending row (its slew items open), `clocks` FAIL (clock slew 174 ps at TT on 19 pins against 60, port skew 53.0 ps against 50.9); `macros`, `routing`, `levels`, `goals` and `record` had not ended | e528392, fifth full pass, `signoff run signoff/vpu_cluster.toml --record` |
 | Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup -83.5 ps at func SS (6 endpoints, TNS -238.2 ps) on clock gate enables behind `axi_wready`; hold -10.3 ps at FF on 23 scan inputs (open) | same run |
 | Cluster electrical, sign-off | no slew, capacitance or fanout violation | 25 pins over 320 ps at SS, worst 1.45 ns on `test_mode`'s unbuffered port net and 1.41 ns at the `scan_out` port buffers (open); capacitance passes | same run |
 | Cluster DRC and LVS, sign-off | clean | `drc` passes on 317 of 1,581 windows, `lvs` passes | same run |
-| Cluster static IR drop | 2.0% per rail (the top's share) | not measured: the run's drop analysis had not ended at this landing; the fourth pass read 8.20% and 10.48% on its 1.454 outline | same run |
-| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | not run (needs the cluster's drop analysis) | own script `make ir-margin`, fifth full pass |
+| Cluster static IR drop | 2.0% per rail (the top's share) | VDD 2.82% (17.8 mV at `u_vsu.u_stage_low.u_mem`, southeast corner) against 2%, open; VSS within 2% (its figure is in the run's report, which had not been written at landing); the fourth pass read 8.20% and 10.48% | same run |
+| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | not run: the script reads the run's report, not written at landing | own script `make ir-margin`, fifth full pass |
 | Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | setup -67.4 ps at func SS (TNS -165.0 ps) on four clock gate enables; the lanes' reset and count-clear inputs now pass ; hold -10.3 ps at FF in func and shift (open) | own script `make flat-timing`, fifth full pass |
 | Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; port to lane pins 260 ps within 15 ps | 775.8 ps; 160.8 ps; 381.9 to 402.6 ps, 20.7 ps apart; pin to registers 313 ps against 300, skew inside a lane 74 ps against 40 (open) | own script `make clock-insertion`, fifth full pass |
 | SLVT share | at most 32% | lane 16.06%, cluster 9.49% | own script `make slvt`, fifth full pass |
