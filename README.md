@@ -30,14 +30,14 @@ not run in this pass. Release 1.0 is not made.
 |---|---|---|---|
 | Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | 3c8a320, fifth full pass, sign-off `goals` |
 | Lane utilization | 53% on the final routed lane | 53.08% (cells 10,681.7 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, fifth full pass |
-| Lane, whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `ir` open (pending) | 3c8a320, fifth full pass, second whole `signoff run signoff/vpu_lane.toml` |
-| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +3.2 ps, hold +2.8 ps | fifth full pass |
-| Lane static IR drop | 0.4% per rail (the lane's share) | 0.58% VDD (3.65 mV), 0.57% VSS (3.59 mV) at the east bank's clock buffer (open) | fifth full pass |
-| Lane power under the virus, SS | (for IR) | 57.49 mW (internal 35.39, switching 10.39, leakage 1.71, banks 31.91) | 3c8a320, fifth full pass |
-| Lane clock, sign-off | built tree; plan: 300 ps pin to registers, 40 ps skew | `clocks` passes: latency 290.7 ps at SS, skew 51.4 ps (over the plan's 40 ps), clock slew 39.2 ps | 3c8a320, fifth full pass |
+| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass | flow of 38a4c56, sixth full pass, second whole `signoff run signoff/vpu_lane.toml --record` |
+| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +5.1 ps, hold +3.0 ps | sixth full pass, same run |
+| Lane static IR drop | 0.4% per rail (the lane's share) | 0.335% VDD (2.11 mV), 0.307% VSS (1.93 mV) at the west bank's clock buffer, with the strap pair at the east row ends (fifth pass: 0.58% and 0.57%) | sixth full pass, same run |
+| Lane power under the virus, SS | (for IR) | 57.50 mW (internal 35.39, switching 10.39, leakage 1.71, banks 31.90) | sixth full pass, same run |
+| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 293.8 ps at SS, skew 48.6 ps (both over the plan's figures, open), clock slew 37.4 ps | sixth full pass, same run |
 | Virus against sustained standard-cell power, SS | virus higher at both levels | lane 14.371 against 9.803 mW (1.47 x), PASS; top's own cells on the routed cluster 10.482 against 11.238 mW on whole runs, FAIL, and 16.531 mW over the virus window (open) | own script `make power-compare`, fifth full pass |
-| Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | fifth full pass |
-| Lane detailed route | 0 violations | 0 after seven iterations, 1 h 39 min on 10 threads, 26.3 GB | fifth full pass |
+| Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | sixth full pass, same run |
+| Lane detailed route | 0 violations | 0, 1 h 28 min on 10 threads, 26.8 GB | sixth full pass |
 | Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | e374399, floorplan check `make ci-cluster-floorplan` |
 | Cluster global route | no overflow, setup near 0 | no overflow (13.8% of the tracks); setup -90.1 ps (TNS -828.1 ps) on clock gate enables behind the AXI ready inputs; hold +15.0 ps | 1f738c1, fifth full pass |
 | Cluster staging SRAM pin access | no DRT-0073 | none in the detailed route | 272ebfd, fifth full pass, cluster route |
