@@ -374,15 +374,19 @@ Clocking
 --------
 
 The root is at the southwest corner, below the load staging SRAMs. A placed
-trunk of BUFx12 stages runs east along the south edge and north to a hub in
-the middle of the lane row, 4 um below the lanes, where an H-tree of equal
-branches (a pair buffer between two lanes, then a leaf below each lane's pin)
-reaches the ``core_clk`` pins of the four lanes. The top's own registers hang
-on a tap at the hub's output, and its clock gates on a tap at the hub's
-input, one stage earlier, because the gated branches carry a clock gate and a
-tree below it. Both taps are delayed until their latest leaves meet the
-lanes' mean register arrival. SRAM clock pins hang on the register tree, not
-on a separate macro tree.
+trunk of BUFx12f stages about 70 um apart runs east along the south edge and
+north to a hub in the middle of the lane row, 4 um below the lanes, where an
+H-tree of equal branches (an arm buffer halfway to a pair buffer between two
+lanes, then a leaf below each lane's pin) reaches the ``core_clk`` pins of
+the four lanes. The top's own sinks go to the column of the nearest lane
+pin, and each column has two taps beside that lane's leaf, on the leaf's
+input: one for the ungated flip-flops and one for the clock gates. Each tap
+is delayed until its latest leaf meets the lanes' mean register arrival.
+SRAM clock pins hang on the register tree, not on a separate macro tree.
+A clock gate takes its clock ahead of its flip-flops, so no clock gate's
+enable may come from an input port through logic: the write buffer and
+output register of ``vsu`` (behind ``axi_wready``) and the completion
+unit's output and backlog registers (behind ``cmp_ready``) use data enables.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +397,8 @@ on a separate macro tree.
      - Derivation
    * - Insertion, port to lane pin
      - 260 ps
-     - Five stages over 530 um of double-width wire, below
+     - The first split, which assumed the wide wire's resistance; re-derived
+       below as 315 ps
    * - Insertion, lane pin to lane registers
      - 300 ps
      - LVT clock buffers; a 28,000-cell lane tree measured about 280 ps in
@@ -416,18 +421,104 @@ trunk (274 um east and 78 um north to the hub), then the H-tree's arms of
 114.5 um to a pair buffer and 57.2 um to a leaf, and 4 um to the pin. M6 runs
 east to west in the kit and its width table allows 0.16 um, so the trunk and
 the H-tree are routed at 0.16 um on M6 and M7 and 0.12 um on M4 and M5, at
-double spacing. At 0.16 um, M6 has about 2.4 ohm/um against 11.9 ohm/um at
-its minimum width, so a 176 um stage has about 420 ohm and 35 fF of wire, an
-Elmore delay of about 7 ps, and a BUFx12 stage at SS is mostly its own delay
-(35 to 45 ps with a sharp input edge). That gives two trunk stages of about
-176 um, the hub, the pair and the leaf:
+double spacing.
 
-   5 stages x about 40 ps + about 15 ps of wire = about 215 ps,
+The first derivation of the 260 ps budget took the 0.16 um M6 wire at
+2.4 ohm/um, a fifth of its minimum-width figure, and gave five stages of
+about 40 ps. The fifth full pass's routed cluster measured 382 to 403 ps at
+the lane pins. The kit's extraction rules hold one width for each layer, and
+the extractor gives a wire of any width the minimum-width resistance: a
+100 um M6 wire, routed once at 0.032 um and once at 0.16 um in a scratch
+design and extracted with the kit's rules, measured 1,180 ohm along its 99 um
+of M6 both times (11.9 ohm/um). Sign-off extracts afresh from the kit, so a
+wide trunk earns no resistance there, and the derivation is redone at
+11.9 ohm/um (M6) and 0.176 fF/um.
 
-inside the 260 ps budget. The clock tree stage estimates the wires at M5's
-minimum width (19.3 ohm/um), which makes each trunk stage's edge about
-150 ps and puts the lane pins at 394 ps (lane pins 0.8 ps apart); the
-routed and extracted figure is the one that counts (see the run table).
+A line of equal buffers on M6 at SS (LVT, estimated at those values; the
+estimate of the fifth pass's trunk, 394 ps, was within 12 ps of its routed
+figures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cell, stage length
+     - Stage delay
+     - Edge at the end
+     - ps per um
+     - 530 um
+   * - BUFx12, 180 um (fifth pass)
+     - 125 ps
+     - 220 ps
+     - 0.69
+     - 367 ps
+   * - BUFx12, 120 um
+     - 79 ps
+     - 106 ps
+     - 0.66
+     - 348 ps
+   * - BUFx12f, 68 um
+     - 40 ps
+     - 40 ps
+     - 0.59
+     - 314 ps
+   * - BUFx12f, 90 um
+     - 52 ps
+     - 63 ps
+     - 0.58
+     - 307 ps
+   * - INVx11 pairs, 68 um
+     - 38 ps
+     - 51 ps
+     - 0.56
+     - 296 ps
+   * - BUFx16f, 68 um
+     - 43 ps
+     - 38 ps
+     - 0.63
+     - 332 ps
+
+No cell and stage length comes below about 0.56 ps/um, so the port to the
+lane pins takes at least about 300 to 315 ps, and the plan's 260 ps cannot
+hold in this kit's extraction. The trunk is now built of BUFx12f stages
+about 70 um apart (five on the trunk, then the hub, an arm buffer halfway to
+each pair buffer, the pair and the leaf), which keeps each edge near 40 ps:
+about 320 ps to the lane pins.
+
+Re-derived split. The requirement is 595 ps from the port with the 5% late
+derate, so port to lane pin and lane pin to registers together may take
+567 ps. With about 315 ps to the lane pins, the lane's own tree may take
+about 250 ps, against the 290.7 ps (sign-off, lane alone) and 313 ps (flat)
+of the fifth pass's lane. Its floor by the same figures: the farthest
+register is about 265 um from the lane's pin (0.59 x 265 = 156 ps), then a
+leaf buffer and, for gated registers, the clock gate, about 35 ps each,
+about 226 ps in all. The sum of both floors, (313 + 226) x 1.05 = 566 ps,
+lies within the requirement, so it can be met only with both trees near
+their floors: a lane tree of stages about 70 um long with its gates close to
+their flip-flops, which the stock tree builder (root at the middle
+of the lane, four levels of 30 um, a delay buffer ahead of the register tree
+to match the gated branches) does not give. Until then the insertion target
+stays open (``signoff/pending``, row ``clock_insertion``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Budget, re-derived
+     - Limit
+     - Derivation
+   * - Insertion, port to lane pin
+     - 315 ps
+     - About 530 um at 0.59 ps/um
+   * - Insertion, lane pin to lane registers
+     - 250 ps
+     - 567 less 315 ps
+   * - Insertion from the port, with the 5% late derate
+     - 595 ps
+     - (315 + 250) x 1.05 = 593 ps, the requirement
+   * - Skew inside a lane; spread at the lane pins; across lanes and top
+     - 40 ps; 15 ps; 100 ps
+     - As before
 
 Port budgets
 ------------

@@ -117,7 +117,11 @@ if {[info exists route_clock_split_slew]} {
   estimate_parasitics -global_routing
 }
 
+# Repair slew and capacitance on the routed estimate with the case on scan_en and test_mode lifted, as at
+# placement, so that the nets that are constant in the functional case are repaired too
+unset_case_analysis $case_ports
 repair_design -slew_margin $route_slew_margin -cap_margin 10
+set_case_analysis 0 $case_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt.congestion_repair.rpt

@@ -7,11 +7,14 @@ read_constraints
 apply_flow_settings
 estimate_parasitics -placement
 
-# Repair slew and capacitance, then legalize. The functional constraints hold scan_en at 0, and repair leaves a
-# constant net alone, so the case is lifted for this step. Otherwise scan_en stays one net of some 7,700 pins
-# in the lane and 10,900 in the cluster, which the detailed router warns about (DRT-0120) and which came with
-# detailed routing iterations of about 50 minutes in the first full pass.
-unset_case_analysis [get_ports scan_en]
+# Repair slew and capacitance, then legalize. The functional constraints hold scan_en and test_mode at 0, and
+# repair leaves a constant net alone, so the case is lifted for this step. Otherwise scan_en stays one net of
+# some 7,700 pins in the lane and 10,900 in the cluster, which the detailed router warns about (DRT-0120) and
+# which came with detailed routing iterations of about 50 minutes in the first full pass; and the cluster's
+# gated scan outputs and test_mode, constant in that case, kept edges of 1.3 to 1.45 ns over 400 um at
+# sign-off in the fifth full pass (run record 'Fifth full pass: the cluster's route and sign-off').
+set case_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $case_ports
 if {[info exists block_fanout_buffer]} {
   source $flow_dir/common/route_repairs.tcl
   prepare_insert_buffer
@@ -19,7 +22,7 @@ if {[info exists block_fanout_buffer]} {
   estimate_parasitics -placement
 }
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $case_ports
 detailed_placement
 
 # Repair setup against ideal clocks on the legal placement, so that legalization costs no slack afterwards.

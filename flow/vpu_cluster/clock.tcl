@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 # Take the tree's wires on M5, as the lane does, in place of the kit's default clock estimate of 51 ohm/um
 set_wire_rc -clock -layer M5
 
-set trunk_cell BUFx12_ASAP7_75t_L
+# The trunk's cell and stage length come from a buffered line of each candidate cell on M6 at SS, estimated at
+# the resistance that extraction gives every M6 wire whatever its width (doc/plan.rst, section Clocking)
+set trunk_cell BUFx12f_ASAP7_75t_L
 set tap_cell BUFx16f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
 set placed_buffers {}
@@ -33,6 +35,70 @@ proc output_net {inst} {
 
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
+}
+
+# Where the level sets split_gate_sinks, split each clock gate that clocks more than that many pins into copies
+# of at most that many, by halving its pins' box along its longer side, each copy at the middle of its pins with
+# the gate's inputs. A gate with a tree below it takes its clock that much earlier than its flip-flops, and on
+# the fifth full pass the gates behind the AXI ready inputs missed setup at their enables by 83.5 ps (run record
+# 'Fifth full pass: the cluster's route and sign-off'). The sixth pass's trial of 16 pins a gate is in
+# setup.tcl.
+proc halve_pins {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [halve_pins [lrange $sorted $half end] $limit]]
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set split_count 0
+foreach gate [expr {[info exists split_gate_sinks] ? [$block getInsts] : {}}] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend pins [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+  set groups [halve_pins $pins $split_gate_sinks]
+  if {[llength $groups] < 2} continue
+  set index 0
+  foreach group $groups {
+    set xs [lmap pin $group { lindex $pin 1 }]
+    set ys [lmap pin $group { lindex $pin 2 }]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split$index"]
+      foreach name {CLK ENA SE} {
+        [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gate_net getName]_split$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach pin $group {
+        [lindex $pin 0] disconnect
+        [lindex $pin 0] connect $net
+      }
+      incr split_count
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+if {$split_count} {
+  puts "clock: $split_count clock gate copies, at most $split_gate_sinks pins a gate"
+  detailed_placement
 }
 
 # Sort the sinks of the clock port: lane pins, SRAM clock pins, clock gates and the top's own flip-flops
@@ -97,15 +163,16 @@ foreach lane $lanes {
   lappend leaves [placed_buffer $trunk_cell clock_leaf [sta::find_pin "[$lane getName]/$clock_port"] $pin_x $channel_y]
 }
 
-# Pair buffers and hub
+# Pair buffers, an arm buffer halfway from each pair to the hub, and the hub
 set pair_xs [list [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}] [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2}]]
-set pairs {}
+set hub_x [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2}]
+set arms {}
 foreach pair_x $pair_xs first {0 2} {
   set loads [lmap leaf [lrange $leaves $first [expr {$first + 1}]] { input_pin $leaf }]
-  lappend pairs [placed_buffer $trunk_cell clock_pair $loads $pair_x $channel_y]
+  set pair [placed_buffer $trunk_cell clock_pair $loads $pair_x $channel_y]
+  lappend arms [placed_buffer $trunk_cell clock_arm [input_pin $pair] [expr {($pair_x + $hub_x) / 2}] $channel_y]
 }
-set hub_x [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2}]
-set hub [placed_buffer $trunk_cell clock_hub [lmap pair $pairs { input_pin $pair }] $hub_x $channel_y]
+set hub [placed_buffer $trunk_cell clock_hub [lmap arm $arms { input_pin $arm }] $hub_x $channel_y]
 
 # Trunk from the root beside the port, east under the staging SRAMs and along the south edge to below the hub,
 # then north to it. Its wires are double width, so a stage is mostly buffer delay and the stages stand far apart.
@@ -126,17 +193,53 @@ for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
   set trunk_input [input_pin [placed_buffer $trunk_cell clock_trunk $trunk_input {*}$place]]
 }
 
-# Two taps for the top, one for the ungated flip-flops and one for the clock gates, so that each can be
-# delayed on its own. The register tap hangs on the hub's output. The gated branch has a clock gate and a tree
-# below it besides, and on the first build of this outline its latest leaf came 57 ps after the lanes'
-# registers with no delay at all, so its tap hangs one stage earlier, on the hub's input. The tree builder
-# skips a net driven by one of its own buffer cells, so the taps are of another cell.
-set register_tap [placed_buffer $tap_cell clock_registers $flop_pins $hub_x [expr {$channel_y - 3.0}]]
-set gate_tap [placed_buffer $tap_cell clock_gates $gate_pins $hub_x [expr {$channel_y - 4.0}]]
-foreach tap [list $register_tap $gate_tap] net [list [output_net $hub] [[$hub findITerm A] getNet]] {
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect $net
+# Taps for the top, two in each lane's column: one for the ungated flip-flops and one for the clock gates, so
+# that each can be delayed on its own. Each top sink goes to the column of the nearest leaf buffer, and both
+# taps of a column hang beside its leaf, on the leaf's input. On the fifth full pass one pair of taps at the hub
+# fed the whole band through the tree builder's tree, 480 ps from the hub to its latest leaf (run record 'Fifth
+# full pass: the cluster's route and sign-off'), and on this outline's trial with that pair the latest register
+# came 45 ps after the lanes' registers with no delay at all. The tree builder skips a net driven by one of its
+# own buffer cells, so the taps are of another cell.
+proc nearest_column {x} {
+  set best 0
+  foreach pin_x $::pin_xs index {0 1 2 3} {
+    if {abs($pin_x - $x) < abs([lindex $::pin_xs $best] - $x)} {
+      set best $index
+    }
+  }
+  return $best
 }
+set column_flops [dict create 0 {} 1 {} 2 {} 3 {}]
+set column_gates [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach kind {flops gates} pins [list $flop_pins $gate_pins] {
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict lappend column_$kind [nearest_column [microns [lindex [$inst getLocation] 0]]] $pin
+  }
+}
+set register_taps {}
+set gate_taps {}
+set gate_columns [dict create]
+foreach leaf $leaves index {0 1 2 3} pin_x $pin_xs {
+  set leaf_input [[$leaf findITerm A] getNet]
+  foreach kind {flops gates} name {clock_registers clock_gates} offset {3.0 4.0} {
+    set pins [dict get [set column_$kind] $index]
+    if {![llength $pins]} continue
+    set tap [placed_buffer $tap_cell ${name}_$index $pins $pin_x [expr {$channel_y - $offset}]]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $leaf_input
+    if {$kind eq "flops"} {
+      lappend register_taps $tap
+    } else {
+      lappend gate_taps $tap
+      foreach pin $pins {
+        dict set gate_columns [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $tap
+      }
+    }
+  }
+}
+puts "clock: top sinks by column: flip-flops [lmap index {0 1 2 3} { llength [dict get $column_flops $index] }],\
+  clock gates [lmap index {0 1 2 3} { llength [dict get $column_gates $index] }]"
 
 # Legalize the placed tree and fix it
 proc legalize {} {
@@ -156,7 +259,7 @@ legalize
 create_ndr -name clock_trunk -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing {M4:M7 0.064}
 set trunk_nets {}
 foreach inst $placed_buffers {
-  if {![string match clock_pair* [$inst getName]] &&
+  if {![string match clock_pair* [$inst getName]] && ![string match clock_arm* [$inst getName]] &&
       ![string match clock_hub* [$inst getName]] && ![string match clock_trunk* [$inst getName]]} continue
   lappend trunk_nets [output_net $inst]
 }
@@ -167,12 +270,14 @@ puts "clock: [llength $trunk_nets] trunk nets at double width"
 
 # Trees below both taps and each clock gate, and of the ring clock. Every net is listed, because the builder
 # gives an unlisted net behind a gate no tree.
-set tree_nets [list [[output_net $register_tap] getName] [[output_net $gate_tap] getName] \
-  [[[$block findBTerm ring_clk] getNet] getName]]
+set tree_nets [lmap tap [concat $register_taps $gate_taps] { [output_net $tap] getName }]
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend gates $inst
+    if {[dict exists $gate_columns [$inst getName]]} {
+      lappend gates $inst
+    }
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -218,7 +323,7 @@ proc leaf_groups {net} {
 
 # Hang each SRAM clock pin on a buffer of its own beside it, fed like the nearest leaf buffer of the register
 # tree. An SRAM clock pin loads as much as some 25 flip-flops, so it can't share a leaf.
-set register_leaves [dict keys [leaf_groups [output_net $register_tap]]]
+set register_leaves [concat {*}[lmap tap $register_taps { dict keys [leaf_groups [output_net $tap]] }]]
 foreach iterm $sram_terms {
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -250,7 +355,12 @@ set target [expr {[mean_arrival $lane_pins] + $lane_insertion_mean}]
 puts [format "clock: lane pins at %.1f ps, lane registers at %.1f ps" [mean_arrival $lane_pins] $target]
 
 # Leaves of the register tree and each gate
-set register_groups [leaf_groups [output_net $register_tap]]
+set tap_groups [dict create]
+set register_groups [dict create]
+foreach tap $register_taps {
+  dict set tap_groups $tap [leaf_groups [output_net $tap]]
+  set register_groups [dict merge $register_groups [dict get $tap_groups $tap]]
+}
 set gate_groups [dict create]
 foreach gate $gates {
   set groups [leaf_groups [[$gate findITerm GCLK] getNet]]
@@ -264,8 +374,15 @@ proc latest {groups} {
   return [tcl::mathfunc::max {*}[lmap group [dict values $groups] { mean_arrival [lindex $group 1] }]]
 }
 
-proc latest_gated {} {
-  return [tcl::mathfunc::max {*}[lmap groups [dict values $::gate_groups] { latest $groups }]]
+# Latest leaf below the clock gates of one gate tap
+proc latest_gated {tap} {
+  set times {}
+  dict for {gate groups} $::gate_groups {
+    if {[dict get $::gate_columns [$gate getName]] eq $tap} {
+      lappend times [latest $groups]
+    }
+  }
+  return [tcl::mathfunc::max {*}$times]
 }
 
 # Delay a tap one buffer at a time, while that brings its latest leaf nearer the target, and return the delay
@@ -308,8 +425,14 @@ proc delay_leaf {leaf group count} {
 }
 
 # Bring the latest leaf below each tap to the lanes' registers
-delay_tap $register_tap registers [list latest $register_groups]
-set step [delay_tap $gate_tap gates latest_gated]
+set steps {}
+foreach tap $register_taps {
+  lappend steps [delay_tap $tap [$tap getName] [list latest [dict get $tap_groups $tap]]]
+}
+foreach tap $gate_taps {
+  lappend steps [delay_tap $tap [$tap getName] [list latest_gated $tap]]
+}
+set step [tcl::mathfunc::max {*}$steps]
 
 # Delay each clock gate as much as its latest leaf allows, then, twice, each leaf that still comes early once
 # the delays are legalized, which moves them by some microns

@@ -79,11 +79,16 @@ lassign [master_size fakeram_256x64] imem_width imem_height
 set imem_y [snap [expr {$staging_y + $staging_height + 2 * $macro_halo}] $row_height $core_margin]
 place_macros fakeram_256x64 [list [list $core_margin $imem_y MY]]
 
-# Store staging register files in the east part of the band, beside the write channel pins
+# Store staging register files in the east part of the band, beside the write channel pins, with their middles
+# halfway between the first two bump rows. On the south edge of the fifth full pass they stood 12 um from a VSS
+# bump and 56 to 60 um from the nearest VDD bumps, and sign-off read the cluster's worst VDD drop there (2.82%,
+# run record 'Fifth full pass: the cluster's route and sign-off'); halfway, each rail's nearest bump is about
+# 30 um away.
 lassign [master_size fakeregfile_64x64] store_width store_height
+set store_y [snap [expr {$bump_origin + $bump_pitch / 2.0 - $store_height / 2.0}] $row_height $core_margin]
 place_macros fakeregfile_64x64 [list \
-  [list [snap [expr {$die_width - 50.0}] $site_width $core_margin] $core_margin R0] \
-  [list [snap [expr {$die_width - 30.0}] $site_width $core_margin] $core_margin R0]]
+  [list [snap [expr {$die_width - 50.0}] $site_width $core_margin] $store_y R0] \
+  [list [snap [expr {$die_width - 30.0}] $site_width $core_margin] $store_y R0]]
 
 # West pins. The clock sits in the corner below the staging SRAMs. The rest stand in the west strip above the
 # instruction memory, beside the ring node, command queue, completion and scan logic.

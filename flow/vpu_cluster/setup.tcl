@@ -88,8 +88,17 @@ set trim_block_supply_layers {M1 M2 M3 M4 M5}
 # Nets that reach several lanes get a buffer of this cell beside each lane's pins at placement
 set block_fanout_buffer BUFx4_ASAP7_75t_R
 
-# clock: the trunk's buffered stages stand about this far apart (um)
-set trunk_segment 180.0
+# clock: the trunk's buffered stages stand about this far apart (um). A line of BUFx12f on M6 at SS, at the
+# resistance that extraction gives an M6 wire of any width, takes 0.59 ps/um with a 40 ps edge at 68 um and
+# 0.58 ps/um with a 63 ps edge at 90 um; at the fifth pass's 180 um a stage took 125 ps with a 220 ps edge
+# (doc/plan.rst, section Clocking)
+set trunk_segment 70.0
+# A level that sets split_gate_sinks splits each clock gate into copies that clock at most that many pins
+# (flow/vpu_cluster/clock.tcl). The sixth full pass tried 16 (556 copies): the gates' enables behind the AXI
+# ready inputs still missed setup (-109.0 ps at global route against -109.6 ps unsplit at the clock tree stage),
+# since the enable then fans out to the copies, and the gates' leaves of 20 copies put hold at -20.7 ps after
+# repair (run record 'Sixth full pass: the lane rebuilt with the row-end straps, and the cluster's clock
+# derived again'). It is left unset.
 
 # Scan inputs that share a net with functional loads may get a delay cell of their own before the hold repair
 # (flow/common/grt.tcl). A trial on the fifth pass's clock tree (run record 'Fifth full pass: the cluster's

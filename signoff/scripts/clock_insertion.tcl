@@ -2,13 +2,15 @@
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Limits in ps (Nottoway-VPU specification, Clocking; the first two are the requirement's targets)
+# Limits in ps (Nottoway-VPU specification, Clocking; the first two are the requirement's targets, and the
+# split between the trunk and the lane's tree is the re-derived one, since the kit's extraction gives a wide
+# wire its minimum-width resistance)
 set limits {
   insertion   595
   skew        100
-  trunk       260
+  trunk       315
   spread      15
-  lane_tree   300
+  lane_tree   250
   lane_skew   40
 }
 
