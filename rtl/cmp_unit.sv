@@ -281,43 +281,30 @@ module cmp_unit
     end
   end
 
-  // Only the gate enable sees cmp_ready, and the source follows the backlog
-  logic out_clk;
+  // Only the enable sees cmp_ready, and the source follows the backlog
 
-  clock_gate u_out_cg (
-    .clk_in      (clk),
-    .enable      (from_backlog || to_output),
-    .test_enable (test_enable),
-    .reset       (!rst_n),
-    .clk_out     (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  // Data enables, not clock gates, on the output and backlog registers: their enables come from cmp_ready
+  // through logic, and a clock gate takes its clock ahead of its flip-flops, so the gates' enables missed setup
+  // by up to 65.7 ps at the clock tree stage (sixth full pass)
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_data_q <= '0;
-    end else if (backlog_count != '0) begin
-      out_data_q <= backlog[backlog_read];
-    end else begin
-      out_data_q <= result;
+    end else if (from_backlog || to_output) begin
+      if (backlog_count != '0) begin
+        out_data_q <= backlog[backlog_read];
+      end else begin
+        out_data_q <= result;
+      end
     end
   end
 
   for (genvar i = 0; i < BACKLOG; i++) begin : g_backlog
-    logic        entry_clk;
     logic [17:0] entry;
 
-    clock_gate u_entry_cg (
-      .clk_in      (clk),
-      .enable      (to_backlog && backlog_write == 2'(i)),
-      .test_enable (test_enable),
-      .reset       (!rst_n),
-      .clk_out     (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry <= '0;
-      end else begin
+      end else if (to_backlog && backlog_write == 2'(i)) begin
         entry <= result;
       end
     end

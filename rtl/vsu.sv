@@ -1001,21 +1001,15 @@ module vsu
 
   // buffer entries
   for (genvar i = 0; i < 2; i++) begin : g_wbuf
-    logic         buffer_clk;
     logic [144:0] beat;
 
-    clock_gate u_buffer_cg (
-      .clk_in      (clk),
-      .enable      (buffer_write && buffer_write_ptr == 1'(i)),
-      .test_enable (test_enable),
-      .reset       (!rst_n),
-      .clk_out     (buffer_clk)
-    );
-
-    always_ff @(posedge buffer_clk) begin
+    // A data enable, not a clock gate: the enable comes from axi_wready through logic, and a clock gate takes
+    // its clock ahead of its flip-flops, so its enable missed setup by 83.5 ps at sign-off (fifth full pass)
+    // and 109.6 ps at the clock tree stage (sixth full pass)
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         beat <= '0;
-      end else begin
+      end else if (buffer_write && buffer_write_ptr == 1'(i)) begin
         beat <= landing;
       end
     end
@@ -1023,24 +1017,16 @@ module vsu
     assign buffer_beat[i] = beat;
   end
 
-  // output register
-  logic head_clk;
-
-  clock_gate u_head_cg (
-    .clk_in      (clk),
-    .enable      (head_load),
-    .test_enable (test_enable),
-    .reset       (!rst_n),
-    .clk_out     (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  // output register, with a data enable for the same reason as the buffer entries
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_beat <= '0;
-    end else if (head_direct) begin
-      head_beat <= landing;
-    end else begin
-      head_beat <= buffer_beat[buffer_read_ptr];
+    end else if (head_load) begin
+      if (head_direct) begin
+        head_beat <= landing;
+      end else begin
+        head_beat <= buffer_beat[buffer_read_ptr];
+      end
     end
   end
 
