@@ -385,8 +385,9 @@ is delayed until its latest leaf meets the lanes' mean register arrival.
 SRAM clock pins hang on the register tree, not on a separate macro tree.
 A clock gate takes its clock ahead of its flip-flops, so no clock gate's
 enable may come from an input port through logic: the write buffer and
-output register of ``vsu`` (behind ``axi_wready``) and the completion
-unit's output and backlog registers (behind ``cmp_ready``) use data enables.
+output register of ``vsu`` (behind ``axi_wready``), the completion unit's
+output and backlog registers (behind ``cmp_ready``) and the command queue's
+entries (behind ``cmd_valid``) use data enables.
 
 .. list-table::
    :header-rows: 1

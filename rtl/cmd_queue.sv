@@ -31,23 +31,20 @@ module cmd_queue (
   assign cmd_ready = ready_q & port_enable;
   assign accept = cmd_valid & cmd_ready;
 
-  // Each entry takes the port directly, one clock gate per entry
+  // No clock gate is left in the queue, so the test enable has no load here
+  logic unused_test_enable;
+  assign unused_test_enable = test_enable;
+
+  // Each entry takes the port directly, with a data enable: the enable comes from cmd_valid, and a clock
+  // gate takes its clock ahead of its flip-flops, so the entries' gates missed setup at their enables by up
+  // to 66.3 ps at global route (sixth full pass)
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic         entry_clk;
     logic [127:0] entry;
 
-    clock_gate u_entry_cg (
-      .clk_in      (clk),
-      .enable      (accept && write_ptr == 2'(i)),
-      .test_enable (test_enable),
-      .reset       (!rst_n),
-      .clk_out     (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry <= '0;
-      end else begin
+      end else if (accept && write_ptr == 2'(i)) begin
         entry <= cmd_data;
       end
     end
