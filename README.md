@@ -14,22 +14,21 @@ and placed four times in `vpu_cluster`). The specification is
 
 ## Status
 
-**Neither level is signed off.** This is the fifth full pass, on the outlines that the specification now sets
-as goals: the lane at 106.272 x 212.490 um (53%) and the cluster at 5:3 (507.006 x 303.480 um, 1.671) with the
-load staging SRAMs at the west end. The lane's whole `signoff run` gives **SIGNOFF OPEN**: 28 checks pass, and
-its static IR drop, 0.58% (VDD) and 0.57% (VSS) against its 0.4% share at the ends of the rows beside the east
-bank column, stands in `signoff/pending` with its cause. The cluster is now routed, with 7 router violations
-left on the clock trunk's double-width rule at the `core_clk` port and at the four lane pins, setup -100.3 ps
-and hold -10.3 ps by the flow's own extraction; its whole `signoff run` had not ended at this landing and can end no better than SIGNOFF FAIL, since its `electrical` check failed on a stale pending row (run record "Fifth
-full pass: the cluster's route and sign-off", [runs/fifth_pass_cluster.rst](runs/fifth_pass_cluster.rst)).
-The fixes found on this layout (a strap pair at the lane's east row ends, the port and lane-pin clock nets at
-the default rule, a port buffer on `test_mode`) are committed for the next build of both levels, which was
-not run in this pass. Release 1.0 is not made.
+**The lane is signed off; the cluster is not.** In this sixth full pass both levels were rebuilt from the
+committed files. The lane (106.272 x 212.490 um, 53%), with a strap pair added at the east row ends, gives
+**SIGNOFF PASS** in one whole `signoff run` (28 checks): its static IR drop is now 0.335% (VDD) and 0.307% (VSS)
+against its 0.4% share. The cluster (5:3, 507.006 x 303.480 um) was not routed in this pass. Its clock was
+derived again from the wire, since the kit's extraction gives a wide wire its minimum-width resistance, so
+the plan's 260 ps to the lane pins cannot hold; the new trunk and per-column taps were tried to global route
+(run record "Sixth full pass", [runs/sixth_full_pass.rst](runs/sixth_full_pass.rst)). The clock gates whose
+enables come from `axi_wready` and `cmp_ready`, the cluster's worst setup paths in every pass, now use data
+enables in the RTL; that RTL has passed the benches and coverage but has no layout yet. The cluster figures
+below come from the fifth full pass's routed cluster, whose flow this pass changed. Release 1.0 is not made.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
 | Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | 3c8a320, fifth full pass, sign-off `goals` |
-| Lane utilization | 53% on the final routed lane | 53.08% (cells 10,681.7 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, fifth full pass |
+| Lane utilization | 53% on the final routed lane | 53.09% (cells 10,684.0 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, sixth full pass |
 | Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass | flow of 38a4c56, sixth full pass, second whole `signoff run signoff/vpu_lane.toml --record` |
 | Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +5.1 ps, hold +3.0 ps | sixth full pass, same run |
 | Lane static IR drop | 0.4% per rail (the lane's share) | 0.335% VDD (2.11 mV), 0.307% VSS (1.93 mV) at the west bank's clock buffer, with the strap pair at the east row ends (fifth pass: 0.58% and 0.57%) | sixth full pass, same run |
@@ -39,7 +38,7 @@ not run in this pass. Release 1.0 is not made.
 | Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | sixth full pass, same run |
 | Lane detailed route | 0 violations | 0, 1 h 28 min on 10 threads, 26.8 GB | sixth full pass |
 | Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | e374399, floorplan check `make ci-cluster-floorplan` |
-| Cluster global route | no overflow, setup near 0 | no overflow (13.8% of the tracks); setup -90.1 ps (TNS -828.1 ps) on clock gate enables behind the AXI ready inputs; hold +15.0 ps | 1f738c1, fifth full pass |
+| Cluster global route | no overflow, setup near 0 | fifth pass: no overflow (13.8% of the tracks); setup -90.1 ps (TNS -828.1 ps) on clock gate enables behind the AXI ready inputs; hold +15.0 ps. Sixth pass trial with the new clock (RTL before the data enables): no overflow (13.6%), setup -132.2 ps by the stage's report (-105.4 ps in a session at SS alone; 9 of 13 failing endpoints are clock gate enables behind input ports, now data enables in the RTL), hold +11.4 ps (open) | 1f738c1, fifth full pass; sixth full pass trial |
 | Cluster staging SRAM pin access | no DRT-0073 | none in the detailed route | 272ebfd, fifth full pass, cluster route |
 | Cluster detailed route | 0 violations | 7 after 64 iterations (3 h 58 min on 14 threads, 28.4 GB), all on the clock trunk's double-width rule at the `core_clk` port and the lane pins (open; fix committed for the next build) | 272ebfd, fifth full pass, cluster route |
 | Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup -100.3 ps (TNS -345.6 ps after 430 SLVT swaps), hold -10.3 ps at FF on 28 scan inputs (open) | 272ebfd, fifth full pass, final stage |
@@ -50,9 +49,9 @@ not run in this pass. Release 1.0 is not made.
 | Cluster static IR drop | 2.0% per rail (the top's share) | VDD 2.82% (17.8 mV at `u_vsu.u_stage_low.u_mem`, southeast corner) against 2%, open; VSS within 2% (its figure is in the run's report, which had not been written at landing); the fourth pass read 8.20% and 10.48% | same run |
 | IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | not run: the script reads the run's report, not written at landing | own script `make ir-margin`, fifth full pass |
 | Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | setup -67.4 ps at func SS (TNS -165.0 ps) on four clock gate enables; the lanes' reset and count-clear inputs now pass ; hold -10.3 ps at FF in func and shift (open) | own script `make flat-timing`, fifth full pass |
-| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; port to lane pins 260 ps within 15 ps | 775.8 ps; 160.8 ps; 381.9 to 402.6 ps, 20.7 ps apart; pin to registers 313 ps against 300, skew inside a lane 74 ps against 40 (open) | own script `make clock-insertion`, fifth full pass |
+| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | fifth pass: 775.8 ps; 160.8 ps; 381.9 to 402.6 ps, 20.7 ps apart; pin to registers 313 ps, skew inside a lane 74 ps against 40 (open). Sixth pass, cluster at the clock tree stage (estimate): lane pins 341.5 ps, 1.3 ps apart; lane tree 293.8 ps at the lane's sign-off (open) | own script `make clock-insertion`, fifth full pass; sixth full pass |
 | SLVT share | at most 32% | lane 16.06%, cluster 9.49% | own script `make slvt`, fifth full pass |
-| Scan shift | every chain flushes | lane 4 chains and cluster 20 chains flush on the final netlists | own scripts `make scan-lane`, `make scan-cluster`, fifth full pass |
+| Scan shift | every chain flushes | lane 4 chains flush (sixth full pass); cluster 20 chains flush (fifth full pass) | own scripts `make scan-lane`, `make scan-cluster` |
 | 128-element VMAC | 16 cycles | 16 cycles | 019eded, `+test=sustained`; sign-off bench, fifth full pass |
 | Load stream | 128 bits per cycle | 128 | 019eded, `+test=sustained` |
 | Store stream | 128 bits per cycle | 128 | 019eded, `+test=sustained` |
@@ -63,7 +62,9 @@ not run in this pass. Release 1.0 is not made.
 | Top's own cells | about 15,000 | 47,545 synthesized, 51,272 placed | fifth full pass |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; this pass is in
-[runs/fifth_full_pass.rst](runs/fifth_full_pass.rst), the fourth in
+[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst), the fifth in
+[runs/fifth_full_pass.rst](runs/fifth_full_pass.rst) and
+[runs/fifth_pass_cluster.rst](runs/fifth_pass_cluster.rst), the fourth in
 [runs/fourth_full_pass.rst](runs/fourth_full_pass.rst).
 
 ## Closed and open
@@ -75,9 +76,8 @@ Closed at this stage:
   answered by this outline.
 - The floorplan check holds the outline goals, the SRAM orientations, the staging SRAMs' place and the lane
   row, in CI, and rejects the fourth pass's 1.454 outline.
-- The lane's routed layout passes every sign-off check but its IR drop: timing at every corner and mode,
-  electrical, clocks, routing, DRC, LVS, gate-level simulation, power and mutants.
-- The cluster is routed on the 5:3 outline: sign-off's DRC (sampled windows), LVS, grid, placement, power,
+- The lane: SIGNOFF PASS in one whole run (sixth full pass), IR drop included.
+- The cluster was routed on the 5:3 outline in the fifth full pass: sign-off's DRC (sampled windows), LVS, grid, placement, power,
   parasitics, corners, equivalence, RTL match, gate-level simulation, mutants and coverage pass on it, and
   the staging SRAMs route with no pin access failure.
 - The lanes' reset and count-clear inputs, each now with its own driver, pass flat timing; both levels' scan
@@ -91,26 +91,24 @@ Closed at this stage:
 
 Open (each with its best figure above and its cause in `signoff/pending` or the run record):
 
-- The lane's IR drop: 0.58% and 0.57% against 0.4%, at the ends of the rows that stop at the east bank
-  column, 3.3 um from the last core strap. The grid script now adds a strap pair there; a lane built with it
-  routed globally with no overflow and unchanged timing, but its drop needs the routed lane of the next build.
-- The cluster's clock: the trunk reaches the lane pins at 382 to 403 ps against 260 ps, so the whole insertion
-  is 776 ps against 595 ps and the skew across lanes and top 161 ps against 100 ps. The next build needs the
-  trunk re-derived from the routed wire (doc/plan.rst, Clocking).
-- The cluster's setup at the clock gates behind the AXI ready inputs (-83.5 ps in sign-off), whose gates take
-  their clock from the hub's input; its hold at FF on 23 scan inputs (-10.3 ps); 9,641 delay cells, nearly
-  all on scan hops, and 1,408 functional loads behind them (run record "Fifth full pass: the cluster's route
-  and sign-off").
-- The cluster's slew: `test_mode`'s port had no buffer (fixed in the global route stage for the next build)
-  and the `scan_out` ports stand on the west edge far from the chains' ends (a pin-plan change for the next
-  floorplan); 7 router violations on the clock's double-width rule at the port and the lane pins (fixed in
-  the clock script for the next build).
+- The cluster is not signed off: it has not been routed with this pass's changes (clock trunk and taps, data
+  enables behind the AXI and completion ready inputs, store staging register files moved, port and scan
+  output repair with the case lifted, the clock's port and lane-pin nets at the default rule). Its last
+  routed figures (fifth pass): setup -83.5 ps and hold -10.3 ps at sign-off, IR VDD 2.82% against 2%, clock
+  slew and port skew over their bars, 7 router violations.
+- The clock insertion target: the kit's extraction sets a floor of about 300 to 315 ps to the lane pins, so
+  595 ps holds only if the lane's tree comes down from 293.8 ps to about 250 ps, which needs a lane tree of
+  the project's own (specification, Clocking); the lane's skew is 48.6 ps against 40 ps.
+- Hold at the cluster's scan inputs: the global route trials put 2,598 to 8,608 hold buffers in the first
+  repair (run record).
+- The IR drop of the moved register files is not measured: sign-off's `power` and `ir` need a routed layout.
 - The power comparison of the top's own cells judges whole runs, where the virus run leaves the top idle for
   most of its length: 10.482 against 11.238 mW on the routed cluster, 16.531 mW over the virus window.
 - Size: with `NUM_MAC` = 2 the lane is 2.6 times and the top 3.2 times the requirements' estimates; nothing
   was padded or cut, and the locked cell limits are twice the estimates (`signoff/pending`).
-- `make signoff` from a clean checkout and release 1.0 were not run: the next lane and cluster builds carry
-  the fixes above, and a clean rebuild of both levels took about 9 h of flow (the cluster's detailed route alone 4 h) and 3 h of sign-off in this pass, more than a session on this machine.
+- `make signoff` from a clean checkout and release 1.0 were not run. In this pass the lane took 2 h 15 min from
+  synthesis to GDS and 23 min of sign-off; the cluster's detailed route took 4 h in the fifth pass, so a clean
+  rebuild of both levels with both sign-off runs is longer than a session on this machine.
 - The route ECO stage (`7_eco`) stays outside the chain, and Icarus 13 cannot elaborate the lane sources, so
   the four-state check runs on the Yosys-elaborated RTL.
 - CI (`.ci/run`) took 21 to 22 minutes on this machine, against about 20.
