@@ -203,6 +203,13 @@ queue's entries) data enables in place of clock gates; the sign-off bench and co
 no layout of it was made in this pass. The hold buffers of the first repair (8,608 here, 2,598 with the gates
 split) were not traced to their endpoints in this pass.
 
+The RTL with the data enables was laid out once to the clock tree stage on the routed lane's abstract
+(``make cluster-cts FLOW_THREADS=6``, at the end of the pass): top flip-flops at a mean of 610.7 ps against
+the lanes' 612.0 ps, 2,401 clock buffers, and setup -213.2 ps (TNS -2,288.6 ps, 171 endpoints after repair)
+with the worst at ``u_bcast.g_ld_stage[3].u_stage_cg.u_icg/ENA``, another clock gate enable, which failed on
+none of the earlier trials. Its path was not read in this pass; the data enables are therefore not shown to
+help, and the next pass starts by reading it.
+
 Drop of the moved register files
 --------------------------------
 

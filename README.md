@@ -22,7 +22,8 @@ derived again from the wire, since the kit's extraction gives a wide wire its mi
 the plan's 260 ps to the lane pins cannot hold; the new trunk and per-column taps were tried to global route
 (run record "Sixth full pass", [runs/sixth_full_pass.rst](runs/sixth_full_pass.rst)). The clock gates whose
 enables come from `axi_wready` and `cmp_ready`, the cluster's worst setup paths in every pass, now use data
-enables in the RTL; that RTL has passed the benches and coverage but has no layout yet. The cluster figures
+enables in the RTL; that RTL passes the benches and coverage, and its only layout, to the clock tree stage at
+the end of this pass, reads setup -213.2 ps at another clock gate's enable (`u_bcast`), not yet read. The cluster figures
 below come from the fifth full pass's routed cluster, whose flow this pass changed. Release 1.0 is not made.
 
 | Target | Requirement | Measured | Commit, run |
@@ -111,7 +112,7 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   rebuild of both levels with both sign-off runs is longer than a session on this machine.
 - The route ECO stage (`7_eco`) stays outside the chain, and Icarus 13 cannot elaborate the lane sources, so
   the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) took 21 to 22 minutes on this machine, against about 20.
+- CI (`.ci/run`) took 936 s (15.6 min) in a dry run on 195ee3c, with a cluster flow run beside it, against about 20 minutes.
 
 ## Using the repository
 
