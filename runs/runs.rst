@@ -392,6 +392,16 @@ they are estimates.
      - not run
      - with lanes
      - 38a4c56
+   * - Sixth full pass, data-enable RTL
+     - cluster
+     - clock tree
+     - -213.2
+     - -2,288.6
+     - not run
+     -
+     - not run
+     - with lanes
+     - 195ee3c
 
 The runs that decided something have their own records: First placement of both levels, Cluster outline at
 5:3, Rotated SRAMs routed alone, Second placement of both levels, Lane clock tree, R0 fallback floorplan and
