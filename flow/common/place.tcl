@@ -21,6 +21,11 @@ if {[info exists block_fanout_buffer]} {
   puts "place: [split_block_fanout $block_fanout_buffer block_fanout] buffers beside hardened blocks"
   estimate_parasitics -placement
 }
+# A level that takes out synthesis's fanout buffers sets a fanout limit, so that repair builds trees by place.
+# Without one, repair split the cluster's reset (some 10,000 loads) into a chain of about 90 buffers (-563 ps).
+if {[info exists fanout_limit]} {
+  set_max_fanout $fanout_limit [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $case_ports
 detailed_placement

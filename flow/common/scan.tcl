@@ -282,6 +282,16 @@ proc connect_scan_out {port net} {
   set old_net [$end_pin getNet]
   $end_pin disconnect
   $end_pin connect $net
+
+  # Leave a tie that still drives other loads, such as the constant outputs' port buffers
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        remove_dangling_ties $old_net
+        return
+      }
+    }
+  }
   if {$old_net ne "NULL"} {
     foreach iterm [$old_net getITerms] {
       set inst [$iterm getInst]

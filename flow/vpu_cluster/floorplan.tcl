@@ -1,5 +1,24 @@
 # Cluster floorplan
 
+# Take out the buffers that synthesis put on fanout. Its trees group loads by netlist order and not by place,
+# so the placer spreads each level across the die: at the sixth full pass's clock tree stage the top reset ran
+# through six such levels from x = 85 to 253, back to 35 and on to 223 um before a load stage's clock gate
+# enable (-213.2 ps), and a vlu register's decode through five in series (-98.0 ps). The placement stage's
+# repair builds the trees again from where the loads stand. Buffers at a port stay, since constant outputs
+# keep their timing endpoint only behind one; remove_buffers takes no list here, so they are held by dont_touch.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUFx* [[$inst getMaster] getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$input_net getBTerms]] || [llength [$output_net getBTerms]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+remove_buffers
+unset_dont_touch [get_cells $port_buffers]
+
 set block [ord::get_db_block]
 set row_height 0.270
 set site_width 0.054

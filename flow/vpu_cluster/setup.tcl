@@ -32,6 +32,7 @@ set pin_layers_horizontal {M4}
 set place_density 0.55
 set setup_margin 20
 set max_buffer_percent 10
+set fanout_limit 24
 
 # The lanes count in the utilization that repair may reach
 set max_utilization 95
