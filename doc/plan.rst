@@ -498,8 +498,24 @@ lies within the requirement, so it can be met only with both trees near
 their floors: a lane tree of stages about 70 um long with its gates close to
 their flip-flops, which the stock tree builder (root at the middle
 of the lane, four levels of 30 um, a delay buffer ahead of the register tree
-to match the gated branches) does not give. Until then the insertion target
-stays open (``signoff/pending``, row ``clock_insertion``).
+to match the gated branches) does not give.
+
+The lane therefore has a tree of its own (flow/vpu_lane/clock.tcl). A spine
+runs north from the pin along the middle of the lane, with BUFx16f nodes at
+1, 62 and 124 um and a BUFx24 at 170 um. Each node drives the next, one
+branch buffer and, from the third node on, express buffers that give the
+clock gates of the north their clock one node early, since the gate and its
+buffer add two stages. Ungated flip-flops go to BUFx12f leaves of 20, leaves
+to taps of 10, and each tap to the nearest node. A clock gate with more than
+one leaf drives a single buffer beside it, and the gates are the LVT variant
+of ``ICGx1``. Balancing only delays early branches, in steps of about 30 ps
+ahead of taps and trims of one or two cells ahead of leaves, never past the
+latest register. On the lane's placement it gives 248.7 to 283.0 ps (mean
+265.8 ps, skew 34.3 ps) by estimate, where the stock tree gave 311.4 to
+355.2 ps (mean 333.6 ps, skew 43.9 ps); the stock tree's routed figures at
+sign-off were a 293.8 ps mean and 48.6 ps of skew. Until a routed cluster is
+measured flat on this lane, the insertion target stays open
+(``signoff/pending``, row ``clock_insertion``).
 
 .. list-table::
    :header-rows: 1

@@ -7,9 +7,15 @@ open_stage $build_dir/2_floorplan.odb SS
 read_constraints
 apply_flow_settings
 
-# Place for wire length and routability. The timing-driven mode was dropped because its rebuffering took over
-# half an hour on the lane; timing is repaired in the placement stage.
-global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+# Place for wire length and routability, and for timing where the level asks for it. The timing-driven mode
+# took over half an hour on the lane, so the lane's timing is repaired in the placement stage. By wire length
+# alone the cluster put vsu's index register and its word select 250 um east of vlu's address adder, which
+# chooses the word (-109 ps at placement, -175 ps at the clock tree stage).
+set placement_modes {-routability_driven}
+if {[info exists timing_driven_placement] && $timing_driven_placement} {
+  lappend placement_modes -timing_driven
+}
+global_placement -density $place_density {*}$placement_modes -pad_left 1 -pad_right 1
 
 # Legalize, so that the checks below and the early sign-off run see cells on their rows
 detailed_placement

@@ -30,6 +30,7 @@ set pin_layers_horizontal {M4}
 
 # placement
 set place_density 0.55
+set timing_driven_placement 1
 set setup_margin 20
 set max_buffer_percent 10
 set fanout_limit 24
