@@ -26,16 +26,16 @@ vpu_lane,bench_store_bits_per_cycle,128
 vpu_lane,bench_virus_window_end_ns,5588.33
 vpu_lane,bench_virus_window_start_ns,1808.33
 vpu_lane,bench_vmac_cycles,16
-vpu_lane,cell_area_um2,10684
+vpu_lane,cell_area_um2,10597.7
 vpu_lane,core_area_um2,22238.6
 vpu_lane,die_area_um2,22581.7
 vpu_lane,die_aspect,0.500127
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,4
-vpu_lane,hold_slack_ns,0.002965
+vpu_lane,hold_slack_ns,0.01152
 vpu_lane,period_ns,1.01725
-vpu_lane,power_mw,57.4973
-vpu_lane,setup_slack_ns,0.00511
+vpu_lane,power_mw,57.9917
+vpu_lane,setup_slack_ns,0.015137
 vpu_lane,synth_cells,73022
 vpu_lane,timed_endpoints,32352
-vpu_lane,wire_length_um,550479
+vpu_lane,wire_length_um,547021

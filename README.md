@@ -29,15 +29,15 @@ below come from the fifth full pass's routed cluster, whose flow this pass chang
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
 | Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | 3c8a320, fifth full pass, sign-off `goals` |
-| Lane utilization | 53% on the final routed lane | 53.09% (cells 10,684.0 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, sixth full pass |
-| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass | flow of 38a4c56, sixth full pass, second whole `signoff run signoff/vpu_lane.toml --record` |
-| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +5.1 ps, hold +3.0 ps | sixth full pass, same run |
-| Lane static IR drop | 0.4% per rail (the lane's share) | 0.335% VDD (2.11 mV), 0.307% VSS (1.93 mV) at the west bank's clock buffer, with the strap pair at the east row ends (fifth pass: 0.58% and 0.57%) | sixth full pass, same run |
-| Lane power under the virus, SS | (for IR) | 57.50 mW (internal 35.39, switching 10.39, leakage 1.71, banks 31.90) | sixth full pass, same run |
-| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 293.8 ps at SS, skew 48.6 ps (both over the plan's figures, open), clock slew 37.4 ps | sixth full pass, same run |
+| Lane utilization | 53% on the final routed lane | 52.71% (cells 10,597.7 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, seventh full pass |
+| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass | flow of 86f3951, seventh full pass, whole `signoff run signoff/vpu_lane.toml --record` |
+| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +15.1 ps, hold +11.5 ps | seventh full pass, same run |
+| Lane static IR drop | 0.4% per rail (the lane's share) | 0.325% VDD (2.05 mV), 0.304% VSS (1.92 mV) at the west bank's clock buffer (sixth pass: 0.335% and 0.307%) | seventh full pass, same run |
+| Lane power under the virus, SS | (for IR) | 57.99 mW (internal 35.81, switching 10.48, leakage 1.70, banks 31.91) | seventh full pass, same run |
+| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: own tree, latency 245.9 ps at SS (mean; sixth pass, stock tree: 293.8 ps), skew 46.6 ps (over 40, open), clock slew 55.6 ps at TT | seventh full pass, same run |
 | Virus against sustained standard-cell power, SS | virus higher at both levels | lane 14.371 against 9.803 mW (1.47 x), PASS; top's own cells on the routed cluster 10.482 against 11.238 mW on whole runs, FAIL, and 16.531 mW over the virus window (open) | own script `make power-compare`, fifth full pass |
-| Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | sixth full pass, same run |
-| Lane detailed route | 0 violations | 0, 1 h 28 min on 10 threads, 26.8 GB | sixth full pass |
+| Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | seventh full pass, same run |
+| Lane detailed route | 0 violations | 0, 28 min on 10 threads, peak 13.0 GB (sixth pass: 1 h 28 min, 26.8 GB) | seventh full pass |
 | Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | e374399, floorplan check `make ci-cluster-floorplan` |
 | Cluster global route | no overflow, setup near 0 | fifth pass: no overflow (13.8% of the tracks); setup -90.1 ps (TNS -828.1 ps) on clock gate enables behind the AXI ready inputs; hold +15.0 ps. Sixth pass trial with the new clock (RTL before the data enables): no overflow (13.6%), setup -132.2 ps by the stage's report (-105.4 ps in a session at SS alone; 9 of 13 failing endpoints are clock gate enables behind input ports, now data enables in the RTL), hold +11.4 ps (open) | 1f738c1, fifth full pass; sixth full pass trial |
 | Cluster staging SRAM pin access | no DRT-0073 | none in the detailed route | 272ebfd, fifth full pass, cluster route |
