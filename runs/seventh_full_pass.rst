@@ -164,3 +164,36 @@ estimate was 34.3 ps and the extracted figure was not traced to its branches. Th
 TT against the 60 ps bar, is on registers that a five-flop gate drives directly. The gates in the layout are
 the LVT variant of the RTL's ``ICGx1_ASAP7_75t_R``, as the flow's other Vt swaps are; sign-off's equivalence
 and gate-level simulation pass on that netlist.
+
+Cluster build on the new lane abstract
+--------------------------------------
+
+The cluster was then built in its own build folder on this lane's routed abstract (``make cluster-grt
+FLOW_THREADS=8``, with the lane's outputs given to make as old). The new abstract gives 254.5 ps of lane
+insertion at SS (mean of its clock tree paths), against about 294 ps before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Placement (ideal clocks)
+     - setup +5.6 ps
+   * - Clock tree
+     - setup -28.1 ps (TNS -222.8 ps); lane pins at 333.9 ps, lanes' registers at 588.4 ps (estimate); the
+       top's flip-flops spread by 68.4 ps early and 81.3 ps late (about 40 ps on the old abstract), since the
+       lanes' registers now come before the latest leaves of the top's tree, which no delay can bring earlier
+   * - Global route
+     - hold repair inserted 70 buffers and left -18.0 ps at ``u_vlu.e_base[31]_reg/SI`` (RSZ-0064); then
+       global routing stopped::
+
+           [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (586, 137) usage=65457 limit=3300
+
+A usage of 65,457 on one gcell edge is a counter run below zero in 16 bits, not congestion. Global routing
+alone on the clock tree database, in a scratch folder, stopped the same way. That database carries 483 clock
+nets on non-default rules: the trunk's double-width rule of the clock script and the tree builder's own rule
+on its root nets. A second trial with every rule taken off was started and was still in its extra iterations
+when the session ended, so it gave no result. The clock script now gives no clock net a non-default rule
+(``-apply_ndr none`` on the tree builder, no trunk rule); the fifth pass's seven detailed-route violations
+were on the trunk rule too, and extraction gives a wide wire no less resistance. The next cluster build is
+the test of that change.

@@ -251,22 +251,14 @@ proc legalize {} {
 }
 legalize
 
-# Route the hand-placed stages, from the root buffer to the leaf buffers below the lane pins, at double width
-# and spacing on M4 to M7. The net from the port and the leaf nets into the lane pins keep the default rule:
-# the wide wire cannot reach the port's M4 pin or a lane pin beside the lane's obstructions as a plain
-# rectangle, and those were the seven violations that the cluster's detailed route of the fifth pass could not
-# remove in 64 iterations (run record 'Fifth full pass: the cluster's route and sign-off').
-create_ndr -name clock_trunk -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing {M4:M7 0.064}
-set trunk_nets {}
-foreach inst $placed_buffers {
-  if {![string match clock_pair* [$inst getName]] && ![string match clock_arm* [$inst getName]] &&
-      ![string match clock_hub* [$inst getName]] && ![string match clock_trunk* [$inst getName]]} continue
-  lappend trunk_nets [output_net $inst]
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "clock: [llength $trunk_nets] trunk nets at double width"
+# Every clock net keeps the default routing rule. The fifth full pass routed the trunk at double width and
+# spacing on M4 to M7: its detailed route left seven violations on that rule (run record 'Fifth full pass: the
+# cluster's route and sign-off'), and in the seventh pass global routing stopped on the cluster's clock tree
+# database with GRT-0228 (an edge usage of 65,457 against a limit of 3,300, a counter run below zero), as it
+# did again on that database alone; the trial without the rules was cut off unfinished, so the eighth pass's
+# build is the test of this choice (run records 'Seventh full pass' and 'Eighth full pass'). The
+# kit's extraction gives a wide wire the resistance of a minimum-width one, so the wider rule bought no delay
+# in sign-off's view; its only gain was less coupling on the trunk, which sign-off does not time.
 
 # Trees below both taps and each clock gate, and of the ring clock. Every net is listed, because the builder
 # gives an unlisted net behind a gate no tree.
@@ -290,7 +282,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $trunk_cell \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -no_insertion_delay
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -no_insertion_delay -apply_ndr none
 legalize
 
 # Leaves below a net, through the tree's buffers: each driver of flip-flops or SRAM clock pins, with those pins.
