@@ -416,7 +416,51 @@ proc delay_leaf {leaf group count} {
   return [delay_pins $leaf [sta::find_pin "[$leaf getName]/$input"] $count]
 }
 
+# Where the latest leaf below a tap comes after the lanes' registers, no delay can help: take the tap's clock
+# from the trunk one stage earlier (the input of the buffer that feeds it), while that brings the leaf nearer
+# the target, and go back a stage when it doesn't, since the wire to the earlier stage is longer. The seventh
+# full pass's cluster build, on the lane abstract of the lane's own tree (254.5 ps of insertion, about 40 ps
+# less than before), left the top's flip-flops spread by 81.3 ps late at the clock tree stage for that reason
+# (run record 'Seventh full pass').
+proc raise_tap {tap name measure} {
+  global target
+  set now [{*}$measure]
+  set stages 0
+  while {$now - $target > 10.0} {
+    set input [$tap findITerm A]
+    set feed [$input getNet]
+    set output [$feed getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set driver [$output getInst]
+    if {[lsearch -exact $::placed_buffers $driver] < 0 || ![regexp {^clock_(leaf|pair|arm|hub|trunk)} [$driver getName]]} {
+      break
+    }
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set earlier [{*}$measure]
+    if {$earlier >= $now} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set now $earlier
+    incr stages
+  }
+  puts [format "clock: %s tap raised by %d trunk stages, latest leaf at %.1f ps against %.1f ps" $name $stages \
+    $now $target]
+}
+
 # Bring the latest leaf below each tap to the lanes' registers
+foreach tap $register_taps {
+  raise_tap $tap [$tap getName] [list latest [dict get $tap_groups $tap]]
+}
+foreach tap $gate_taps {
+  raise_tap $tap [$tap getName] [list latest_gated $tap]
+}
 set steps {}
 foreach tap $register_taps {
   lappend steps [delay_tap $tap [$tap getName] [list latest [dict get $tap_groups $tap]]]
