@@ -37,9 +37,10 @@ Ranges and ages
      - Every address
 
 The ranges of a table are computed one entry at a time, in acceptance order,
-by one shift-and-add unit. A unit-stride, indexed, empty or one-element range
-is ready in the cycle after acceptance, and a constant-stride range 14 cycles
-after it. Until its range is ready an entry is exported as covering every
+by one shift-and-add unit, whose inputs are the registered fields of the
+entry in turn. A unit-stride, indexed, empty or one-element range is ready two
+cycles after acceptance, and a constant-stride range 15 cycles after it; the
+unit takes the next entry in the second cycle after a range ends. Until its range is ready an entry is exported as covering every
 address, which only delays the other unit and never lets an access through. Sequence numbers are
 8 bits and wrap, so an entry is older when ``seq - own_seq``, taken as a signed
 8-bit number, is negative. This holds only while no two operations compared

@@ -140,15 +140,46 @@ module vsu
 
   assign range_pending = t_valid[range_ptr] && !t_range_ok[range_ptr];
 
+  // The fields of the entry at range_ptr are registered ahead of the range unit, so that the entry select is
+  // not in series with the unit's 48-bit sums: that chain, from range_ptr to the range registers, was the
+  // cluster's worst setup path at global routing (-57.4 ps at SS, run record 'Eighth full pass'). A range
+  // now ends one cycle later; until then the entry counts as spanning every address. The registered copy is
+  // valid from the cycle after range_ptr settles on a pending entry, and not in the cycle after a range ends,
+  // when it still holds the entry just done.
+  logic        range_in_valid;
+  logic        range_in_strided;
+  logic        range_in_all;
+  logic [31:0] range_in_base;
+  logic [31:0] range_in_stride;
+  logic [12:0] range_in_vl;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      range_in_valid <= 1'b0;
+      range_in_strided <= 1'b0;
+      range_in_all <= 1'b0;
+      range_in_base <= '0;
+      range_in_stride <= '0;
+      range_in_vl <= '0;
+    end else begin
+      range_in_valid <= range_pending && !range_valid;
+      range_in_strided <= t_kind[range_ptr] == KIND_STRIDE;
+      range_in_all <= t_kind[range_ptr] == KIND_INDEX;
+      range_in_base <= t_base[range_ptr];
+      range_in_stride <= t_stride[range_ptr];
+      range_in_vl <= t_vl[range_ptr];
+    end
+  end
+
   mem_range u_range (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (range_pending),
-    .in_strided (t_kind[range_ptr] == KIND_STRIDE),
-    .in_all     (t_kind[range_ptr] == KIND_INDEX),
-    .in_base    (t_base[range_ptr]),
-    .in_stride  (t_stride[range_ptr]),
-    .in_vl      (t_vl[range_ptr]),
+    .in_valid   (range_in_valid && range_pending),
+    .in_strided (range_in_strided),
+    .in_all     (range_in_all),
+    .in_base    (range_in_base),
+    .in_stride  (range_in_stride),
+    .in_vl      (range_in_vl),
     .out_valid  (range_valid),
     .out_low    (range_low),
     .out_high   (range_high),
