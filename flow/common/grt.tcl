@@ -74,14 +74,23 @@ if {[info exists isolate_scan_hops] && $isolate_scan_hops} {
   detailed_placement
   estimate_parasitics -placement
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+# A level that sets hold_setup_margin (ps) lets this repair put a delay cell only where the path keeps that much
+# setup slack on the placement estimate, which is optimistic: in the cluster's eighth pass the repair without
+# it put delay cells of 137 to 178 ps on the paths from cmd_valid, cmp_ready and the load return pointer, which
+# missed setup by up to 60.8 ps at global routing (run record 'Eighth full pass'). Hold left over is repaired
+# again on the routed estimate (route_hold_margin).
+set hold_setup_options {}
+if {[info exists hold_setup_margin]} {
+  set hold_setup_options [list -setup_margin $hold_setup_margin]
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_setup_options
 
 # Repair hold in shift too where the scan ports are gated: the functional case holds the gates shut, so the
 # paths from the scan inputs to their chains are timed only in shift (-22.6 ps at scan_in[16] in the fourth
 # full pass)
 if {$gate_scan_ports} {
   set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_setup_options
   set_case_analysis 0 [get_ports scan_en]
 }
 set_dont_use $delay_cells

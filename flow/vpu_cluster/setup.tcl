@@ -83,6 +83,11 @@ set route_slew_margin 20
 set route_clock_split_slew 60
 set route_gate_enables 1
 set route_hold_margin 15
+# The first hold repair, on placement parasitics, keeps this much setup slack (ps) on each path that it delays
+# (flow/common/grt.tcl). The first build of the eighth pass lost 39 ps on its worst path from the clock tree
+# stage's estimate to global routing's (-18.4 to -57.4 ps, a path with no delay cell), so a delay cell that
+# leaves less than 50 ps is likely to miss setup once routed.
+set hold_setup_margin 50
 
 # Supply shapes of the top on the lanes' layers below M6 come out of the lanes' outlines in the final stage
 set trim_block_supply_layers {M1 M2 M3 M4 M5}
