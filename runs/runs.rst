@@ -442,11 +442,51 @@ they are estimates.
      - 0 after detailed route
      - 10,598 (52.7%)
      - 195ee3c
+   * - Seventh full pass, build on the new lane abstract
+     - cluster
+     - global route (stopped, GRT-0228)
+     - -28.1 (clock tree)
+     - -222.8
+     - -18.0 after repair
+     - stopped
+     - not run
+     - with lanes
+     - 195ee3c
+   * - Eighth full pass, rebuilt from an empty folder
+     - lane
+     - final and GDS; sign-off PASS
+     - +15.1
+     - 0
+     - +11.5
+     - 0
+     - 0 after detailed route
+     - 10,598 (52.7%)
+     - 195ee3c
+   * - Eighth full pass, first build: no clock rules, taps raised
+     - cluster
+     - global route
+     - -57.4
+     - -856.8
+     - -0.2
+     - 0 (12.17%)
+     - not run
+     - with lanes
+     - 195ee3c
+   * - Eighth full pass, second build: range unit inputs registered
+     - cluster
+     - global route
+     - -64.9
+     - -4,792.9
+     - -8.0
+     - 0 (12.19%)
+     - not run
+     - with lanes
+     - 7c62255
 
 The runs that decided something have their own records: First placement of both levels, Cluster outline at
 5:3, Rotated SRAMs routed alone, Second placement of both levels, Lane clock tree, R0 fallback floorplan and
 the first cluster clock tree, First full pass, Lane detailed routing, Cluster congestion, Second full
-pass, Third full pass, Fourth full pass, Fifth full pass, Fifth full pass: the cluster's route and sign-off, Sixth full pass, and Seventh full pass. Timing from the clock tree on is with propagated clocks,
+pass, Third full pass, Fourth full pass, Fifth full pass, Fifth full pass: the cluster's route and sign-off, Sixth full pass, Seventh full pass, and Eighth full pass. Timing from the clock tree on is with propagated clocks,
 and hold is at SS and FF. The first full pass's timing at global route rests on global-route parasitics, so
 it is an estimate.
 

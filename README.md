@@ -14,23 +14,23 @@ and placed four times in `vpu_cluster`). The specification is
 
 ## Status
 
-**The lane is signed off; the cluster is not.** In this sixth full pass both levels were rebuilt from the
-committed files. The lane (106.272 x 212.490 um, 53%), with a strap pair added at the east row ends, gives
-**SIGNOFF PASS** in one whole `signoff run` (28 checks): its static IR drop is now 0.335% (VDD) and 0.307% (VSS)
-against its 0.4% share. The cluster (5:3, 507.006 x 303.480 um) was not routed in this pass. Its clock was
-derived again from the wire, since the kit's extraction gives a wide wire its minimum-width resistance, so
-the plan's 260 ps to the lane pins cannot hold; the new trunk and per-column taps were tried to global route
-(run record "Sixth full pass", [runs/sixth_full_pass.rst](runs/sixth_full_pass.rst)). The clock gates whose
-enables come from `axi_wready` and `cmp_ready`, the cluster's worst setup paths in every pass, now use data
-enables in the RTL; that RTL passes the benches and coverage, and its only layout, to the clock tree stage at
-the end of this pass, reads setup -213.2 ps at another clock gate's enable (`u_bcast`), not yet read. The cluster figures
-below come from the fifth full pass's routed cluster, whose flow this pass changed. Release 1.0 is not made.
+**The lane is signed off; the cluster is not.** In this eighth full pass both levels were rebuilt from the
+committed files on an empty build folder. The lane (106.272 x 212.490 um, 53%, with its own clock tree) gives
+**SIGNOFF PASS** in one whole `signoff run` (28 checks), figure for figure as in the seventh pass. The
+cluster (5:3, 507.006 x 303.480 um) was built three times to global routing on that lane's abstract: with no
+non-default rule on its clock nets, global routing now completes with no overflow (the seventh pass stopped
+on `GRT-0228`); its taps take the clock earlier where their tree is slow, which halved the top registers'
+spread; and the range unit's inputs in vlu and vsu are now registered, which took the worst path off the
+list (clock tree stage +20.4 ps). Setup at global routing is still -64.9 ps, on delay cells that the first
+hold repair put on input and load-return paths; the third build gives that repair a 50 ps setup margin
+(run record "Eighth full pass", [runs/eighth_full_pass.rst](runs/eighth_full_pass.rst)). The cluster was
+not routed in this pass; its routed figures below are the fifth pass's. Release 1.0 is not made.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
 | Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | 3c8a320, fifth full pass, sign-off `goals` |
 | Lane utilization | 53% on the final routed lane | 52.71% (cells 10,597.7 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, seventh full pass |
-| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass | flow of 86f3951, seventh full pass, whole `signoff run signoff/vpu_lane.toml --record` |
+| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass | seventh full pass (flow of 86f3951); eighth full pass rebuilt from an empty folder on 9024506, same figures, whole `signoff run signoff/vpu_lane.toml --record -j 4` |
 | Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +15.1 ps, hold +11.5 ps | seventh full pass, same run |
 | Lane static IR drop | 0.4% per rail (the lane's share) | 0.325% VDD (2.05 mV), 0.304% VSS (1.92 mV) at the west bank's clock buffer (sixth pass: 0.335% and 0.307%) | seventh full pass, same run |
 | Lane power under the virus, SS | (for IR) | 57.99 mW (internal 35.81, switching 10.48, leakage 1.70, banks 31.91) | seventh full pass, same run |
@@ -39,7 +39,7 @@ below come from the fifth full pass's routed cluster, whose flow this pass chang
 | Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | seventh full pass, same run |
 | Lane detailed route | 0 violations | 0, 28 min on 10 threads, peak 13.0 GB (sixth pass: 1 h 28 min, 26.8 GB) | seventh full pass |
 | Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | e374399, floorplan check `make ci-cluster-floorplan` |
-| Cluster global route | no overflow, setup near 0 | fifth pass: no overflow (13.8% of the tracks); setup -90.1 ps (TNS -828.1 ps) on clock gate enables behind the AXI ready inputs; hold +15.0 ps. Sixth pass trial with the new clock (RTL before the data enables): no overflow (13.6%), setup -132.2 ps by the stage's report (-105.4 ps in a session at SS alone; 9 of 13 failing endpoints are clock gate enables behind input ports, now data enables in the RTL), hold +11.4 ps (open) | 1f738c1, fifth full pass; sixth full pass trial |
+| Cluster global route | no overflow, setup near 0 | eighth pass: no overflow (12.19% of the resources); setup -64.9 ps (TNS -4,792.9 ps, 155 endpoints) on the first hold repair's delay cells, hold -8.0 ps (open; third build with a setup margin for that repair in the run record). First build of the pass: -57.4 ps on the range unit's path, since registered. Seventh pass: stopped on `GRT-0228` with non-default clock rules | 7c62255, eighth full pass, second build |
 | Cluster staging SRAM pin access | no DRT-0073 | none in the detailed route | 272ebfd, fifth full pass, cluster route |
 | Cluster detailed route | 0 violations | 7 after 64 iterations (3 h 58 min on 14 threads, 28.4 GB), all on the clock trunk's double-width rule at the `core_clk` port and the lane pins (open; fix committed for the next build) | 272ebfd, fifth full pass, cluster route |
 | Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup -100.3 ps (TNS -345.6 ps after 430 SLVT swaps), hold -10.3 ps at FF on 28 scan inputs (open) | 272ebfd, fifth full pass, final stage |
@@ -50,7 +50,7 @@ below come from the fifth full pass's routed cluster, whose flow this pass chang
 | Cluster static IR drop | 2.0% per rail (the top's share) | VDD 2.82% (17.8 mV at `u_vsu.u_stage_low.u_mem`, southeast corner) against 2%, open; VSS within 2% (its figure is in the run's report, which had not been written at landing); the fourth pass read 8.20% and 10.48% | same run |
 | IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | not run: the script reads the run's report, not written at landing | own script `make ir-margin`, fifth full pass |
 | Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | setup -67.4 ps at func SS (TNS -165.0 ps) on four clock gate enables; the lanes' reset and count-clear inputs now pass ; hold -10.3 ps at FF in func and shift (open) | own script `make flat-timing`, fifth full pass |
-| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | fifth pass: 775.8 ps; 160.8 ps; 381.9 to 402.6 ps, 20.7 ps apart; pin to registers 313 ps, skew inside a lane 74 ps against 40 (open). Sixth pass, cluster at the clock tree stage (estimate): lane pins 341.5 ps, 1.3 ps apart; lane tree 293.8 ps at the lane's sign-off (open) | own script `make clock-insertion`, fifth full pass; sixth full pass |
+| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | fifth pass: 775.8 ps; 160.8 ps; 381.9 to 402.6 ps, 20.7 ps apart; pin to registers 313 ps, skew inside a lane 74 ps against 40 (open). Sixth pass, cluster at the clock tree stage (estimate): lane pins 341.5 ps, 1.3 ps apart; lane tree 293.8 ps at the lane's sign-off (open) Eighth pass, cluster at the clock tree stage (estimate, second build): lane pins 346.4 to 348.9 ps, lanes' registers 588.8 ps with the lane's 254.5 ps, top flip-flops spread 31.2 ps early and 35.6 ps late | own script `make clock-insertion`, fifth full pass; sixth full pass |
 | SLVT share | at most 32% | lane 16.06%, cluster 9.49% | own script `make slvt`, fifth full pass |
 | Scan shift | every chain flushes | lane 4 chains flush (sixth full pass); cluster 20 chains flush (fifth full pass) | own scripts `make scan-lane`, `make scan-cluster` |
 | 128-element VMAC | 16 cycles | 16 cycles | 019eded, `+test=sustained`; sign-off bench, fifth full pass |
@@ -63,6 +63,8 @@ below come from the fifth full pass's routed cluster, whose flow this pass chang
 | Top's own cells | about 15,000 | 47,545 synthesized, 51,272 placed | fifth full pass |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; this pass is in
+[runs/eighth_full_pass.rst](runs/eighth_full_pass.rst), the seventh in
+[runs/seventh_full_pass.rst](runs/seventh_full_pass.rst), the sixth in
 [runs/sixth_full_pass.rst](runs/sixth_full_pass.rst), the fifth in
 [runs/fifth_full_pass.rst](runs/fifth_full_pass.rst) and
 [runs/fifth_pass_cluster.rst](runs/fifth_pass_cluster.rst), the fourth in
@@ -77,7 +79,10 @@ Closed at this stage:
   answered by this outline.
 - The floorplan check holds the outline goals, the SRAM orientations, the staging SRAMs' place and the lane
   row, in CI, and rejects the fourth pass's 1.454 outline.
-- The lane: SIGNOFF PASS in one whole run (sixth full pass), IR drop included.
+- The lane: SIGNOFF PASS in one whole run (seventh full pass, and again on the eighth pass's rebuild from an
+  empty folder), IR drop included, with its own clock tree at 245.9 ps of latency.
+- The cluster's global routing completes with no overflow now that no clock net carries a non-default rule
+  (eighth pass); the seventh pass's build had stopped on `GRT-0228`.
 - The cluster was routed on the 5:3 outline in the fifth full pass: sign-off's DRC (sampled windows), LVS, grid, placement, power,
   parasitics, corners, equivalence, RTL match, gate-level simulation, mutants and coverage pass on it, and
   the staging SRAMs route with no pin access failure.
@@ -92,14 +97,16 @@ Closed at this stage:
 
 Open (each with its best figure above and its cause in `signoff/pending` or the run record):
 
-- The cluster is not signed off: it has not been routed with this pass's changes (clock trunk and taps, data
-  enables behind the AXI and completion ready inputs, store staging register files moved, port and scan
-  output repair with the case lifted, the clock's port and lane-pin nets at the default rule). Its last
-  routed figures (fifth pass): setup -83.5 ps and hold -10.3 ps at sign-off, IR VDD 2.82% against 2%, clock
-  slew and port skew over their bars, 7 router violations.
-- The clock insertion target: the kit's extraction sets a floor of about 300 to 315 ps to the lane pins, so
-  595 ps holds only if the lane's tree comes down from 293.8 ps to about 250 ps, which needs a lane tree of
-  the project's own (specification, Clocking); the lane's skew is 48.6 ps against 40 ps.
+- The cluster is not signed off and was not routed in the eighth pass: setup at global routing is -64.9 ps
+  on the first hold repair's delay cells (fix in its third build, run record "Eighth full pass"), with
+  `axi_bready` and `axi_wvalid` behind a chain of placement buffers from the core reset synchronizer, and
+  the indexed load address (-42.9 ps in the first build) still to read. Its last routed figures (fifth pass):
+  setup -83.5 ps and hold -10.3 ps at sign-off, IR VDD 2.82% against 2%, clock slew and port skew over their
+  bars, 7 router violations on the clock trunk's non-default rule, which the clock script no longer uses.
+- The clock insertion target: the kit's extraction sets a floor of about 300 to 315 ps to the lane pins; the
+  lane's own tree now gives 245.9 ps (sign-off), within the 250 ps of the re-derived split, but its skew is
+  46.6 ps against 40 ps, and the cluster's lane pins come at 346 to 349 ps by the clock tree stage's
+  estimate, over the split's 315 ps; no routed cluster has been measured flat since the fifth pass.
 - Hold at the cluster's scan inputs: the global route trials put 2,598 to 8,608 hold buffers in the first
   repair (run record).
 - The IR drop of the moved register files is not measured: sign-off's `power` and `ir` need a routed layout.
