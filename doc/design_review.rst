@@ -244,8 +244,11 @@ revision.
      - A trunk on M7 runs against the layer's direction, and double width is
        not in its width table.
      - minor
-     - The trunk's wires are held to widths that the table allows (0.12 um
-       on M4 and M5, 0.16 um on M6 and M7) at double spacing.
+     - The trunk's wires were held to widths that the table allows (0.12 um
+       on M4 and M5, 0.16 um on M6 and M7) at double spacing up to the
+       seventh full pass; since the eighth, every clock net keeps the default
+       rule, since the wide rule earned no resistance in the kit's extraction
+       and stopped global routing (specification, Clocking).
      - Clock insertion script (``make clock-insertion``) on flat extracted
        timing
    * - 23

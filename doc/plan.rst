@@ -420,9 +420,13 @@ entries (behind ``cmd_valid``) use data enables.
 The longest path from the port to a lane pin is about 530 um: 352 um of
 trunk (274 um east and 78 um north to the hub), then the H-tree's arms of
 114.5 um to a pair buffer and 57.2 um to a leaf, and 4 um to the pin. M6 runs
-east to west in the kit and its width table allows 0.16 um, so the trunk and
-the H-tree are routed at 0.16 um on M6 and M7 and 0.12 um on M4 and M5, at
-double spacing.
+east to west in the kit and its width table allows 0.16 um. Up to the
+seventh full pass the trunk and the H-tree were routed at 0.16 um on M6 and M7
+and 0.12 um on M4 and M5, at double spacing. Since the eighth pass every clock
+net keeps the default rule: the wide rule earns no resistance in the kit's
+extraction (below), its shapes left the fifth pass's only detailed-route
+violations, and with it global routing stopped with ``GRT-0228`` in the
+seventh pass.
 
 The first derivation of the 260 ps budget took the 0.16 um M6 wire at
 2.4 ohm/um, a fifth of its minimum-width figure, and gave five stages of
