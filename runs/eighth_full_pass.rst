@@ -107,3 +107,41 @@ Third build: hold repair with a setup margin
 Flow of commit ca517e2: the first hold repair keeps 50 ps of setup slack on every path that it delays
 (``hold_setup_margin`` in the cluster's setup); what it leaves is repaired on the routed estimate. Only the
 global routing stage was run again, on the second build's clock tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second build
+     - Third build
+   * - First hold repair
+     - 1,198 delay cells
+     - 2,817 delay cells (kept off paths with under 50 ps of setup slack)
+   * - Global routing
+     - no overflow, 12.19%
+     - no overflow, 12.20%
+   * - Setup at global routing
+     - -64.9 ps, TNS -4,792.9 ps, 155 endpoints
+     - -56.7 ps, TNS -1,314.7 ps, 601 endpoints before the stage's setup repair
+   * - Hold at global routing
+     - -8.0 ps
+     - -4.0 ps (``u_vlu.u_staging.g_held[0].beat[75]_reg``)
+
+The margin took the command queue's misses from -60.8 to -24.8 ps and the completion backlog's to -24.7 ps,
+and TNS to a quarter. The worst paths now, from the stage's report (not yet read in full):
+
+- ``axi_bready`` and ``axi_wvalid`` (-56.7 and -56.0 ps): the chain of placement buffers from the core reset
+  synchronizer to the ports, as in the second build; the synchronizer sits far from the AXI ports;
+- the load staging registers of vlu (``u_vlu.u_staging.g_held[*].beat[*]``, -50.9 ps) and the order flags
+  ``u_vlu.t_ordered[*]`` (-32.4 ps), behind the load return pointer.
+
+The cluster was not routed in detail in this pass: setup at global routing is not near 0, and a detailed route
+of this cluster took 3 h 58 min in the fifth pass, longer than the time left.
+
+What comes next
+---------------
+
+- Place the core reset synchronizer's output path to ``axi_bready`` and ``axi_wvalid`` at its cause (the
+  synchronizer beside the ports, or a register per port domain), and read the load return pointer's paths.
+- Then the cluster's detailed route, final stage and whole sign-off run, flat timing and clock insertion on
+  the routed levels, the IR maps and the hand-off views.

@@ -482,6 +482,16 @@ they are estimates.
      - not run
      - with lanes
      - 7c62255
+   * - Eighth full pass, third build: hold repair with a setup margin
+     - cluster
+     - global route
+     - -56.7
+     - -1,314.7
+     - -4.0
+     - 0 (12.20%)
+     - not run
+     - with lanes
+     - 7c62255
 
 The runs that decided something have their own records: First placement of both levels, Cluster outline at
 5:3, Rotated SRAMs routed alone, Second placement of both levels, Lane clock tree, R0 fallback floorplan and

@@ -21,9 +21,10 @@ cluster (5:3, 507.006 x 303.480 um) was built three times to global routing on t
 non-default rule on its clock nets, global routing now completes with no overflow (the seventh pass stopped
 on `GRT-0228`); its taps take the clock earlier where their tree is slow, which halved the top registers'
 spread; and the range unit's inputs in vlu and vsu are now registered, which took the worst path off the
-list (clock tree stage +20.4 ps). Setup at global routing is still -64.9 ps, on delay cells that the first
-hold repair put on input and load-return paths; the third build gives that repair a 50 ps setup margin
-(run record "Eighth full pass", [runs/eighth_full_pass.rst](runs/eighth_full_pass.rst)). The cluster was
+list (clock tree stage +20.4 ps). A 50 ps setup margin for the first hold repair took the
+delay cells off the input paths (TNS -4,792.9 to -1,314.7 ps), but setup at global routing is still -56.7 ps,
+at `axi_bready` behind the core reset synchronizer and on vlu's load staging registers (run record "Eighth
+full pass", [runs/eighth_full_pass.rst](runs/eighth_full_pass.rst)). The cluster was
 not routed in this pass; its routed figures below are the fifth pass's. Release 1.0 is not made.
 
 | Target | Requirement | Measured | Commit, run |
@@ -39,7 +40,7 @@ not routed in this pass; its routed figures below are the fifth pass's. Release 
 | Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | seventh full pass, same run |
 | Lane detailed route | 0 violations | 0, 28 min on 10 threads, peak 13.0 GB (sixth pass: 1 h 28 min, 26.8 GB) | seventh full pass |
 | Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | e374399, floorplan check `make ci-cluster-floorplan` |
-| Cluster global route | no overflow, setup near 0 | eighth pass: no overflow (12.19% of the resources); setup -64.9 ps (TNS -4,792.9 ps, 155 endpoints) on the first hold repair's delay cells, hold -8.0 ps (open; third build with a setup margin for that repair in the run record). First build of the pass: -57.4 ps on the range unit's path, since registered. Seventh pass: stopped on `GRT-0228` with non-default clock rules | 7c62255, eighth full pass, second build |
+| Cluster global route | no overflow, setup near 0 | eighth pass, third build: no overflow (12.20% of the resources); setup -56.7 ps (TNS -1,314.7 ps) at `axi_bready` behind the core reset synchronizer and on vlu's load staging registers, hold -4.0 ps (open). Second build: -64.9 ps (TNS -4,792.9 ps) on the first hold repair's delay cells, since given a setup margin; first build: -57.4 ps on the range unit's path, since registered. Seventh pass: stopped on `GRT-0228` with non-default clock rules | ca517e2 (RTL 7c62255), eighth full pass, third build |
 | Cluster staging SRAM pin access | no DRT-0073 | none in the detailed route | 272ebfd, fifth full pass, cluster route |
 | Cluster detailed route | 0 violations | 7 after 64 iterations (3 h 58 min on 14 threads, 28.4 GB), all on the clock trunk's double-width rule at the `core_clk` port and the lane pins (open; fix committed for the next build) | 272ebfd, fifth full pass, cluster route |
 | Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup -100.3 ps (TNS -345.6 ps after 430 SLVT swaps), hold -10.3 ps at FF on 28 scan inputs (open) | 272ebfd, fifth full pass, final stage |
@@ -97,10 +98,10 @@ Closed at this stage:
 
 Open (each with its best figure above and its cause in `signoff/pending` or the run record):
 
-- The cluster is not signed off and was not routed in the eighth pass: setup at global routing is -64.9 ps
-  on the first hold repair's delay cells (fix in its third build, run record "Eighth full pass"), with
-  `axi_bready` and `axi_wvalid` behind a chain of placement buffers from the core reset synchronizer, and
-  the indexed load address (-42.9 ps in the first build) still to read. Its last routed figures (fifth pass):
+- The cluster is not signed off and was not routed in the eighth pass: setup at global routing is -56.7 ps
+  (TNS -1,314.7 ps), at `axi_bready` and `axi_wvalid` behind a chain of placement buffers from the core reset
+  synchronizer and on vlu's load staging registers behind the load return pointer, with hold -4.0 ps; the
+  indexed load address (-42.9 ps in the first build) is still to read (run record "Eighth full pass"). Its last routed figures (fifth pass):
   setup -83.5 ps and hold -10.3 ps at sign-off, IR VDD 2.82% against 2%, clock slew and port skew over their
   bars, 7 router violations on the clock trunk's non-default rule, which the clock script no longer uses.
 - The clock insertion target: the kit's extraction sets a floor of about 300 to 315 ps to the lane pins; the
@@ -119,7 +120,7 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   rebuild of both levels with both sign-off runs is longer than a session on this machine.
 - The route ECO stage (`7_eco`) stays outside the chain, and Icarus 13 cannot elaborate the lane sources, so
   the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) took 936 s (15.6 min) in a dry run on 195ee3c, with a cluster flow run beside it, against about 20 minutes.
+- CI (`.ci/run`) passed in a dry run on ca517e2 (a clean clone with an empty HOME) in about 24 minutes, with a cluster global routing run beside it.
 
 ## Using the repository
 
