@@ -266,7 +266,7 @@ These points were open in the interface contract and were decided as follows.
 - Element transfers use IDs 1 to 15 in turn with one transfer outstanding per
   ID. Element reads therefore stall when fifteen are outstanding.
 - ``axi_rlast`` and ``axi_bid`` are not used, because beats and responses are
-  counted per operation. ``axi_bready`` is ``axi_enable`` itself.
+  counted per operation. ``axi_bready`` is the write channels' enable register itself (``axi_write_enable`` of reset_ctrl).
 - ``op_ready`` falls during reset and while the table is full, and also while
   the operation offered is 64 or more ahead of the other unit's oldest.
 

@@ -9,7 +9,8 @@ module reset_ctrl (
   output logic lane_rst_n,
   output logic top_rst_n,
   output logic port_enable,
-  output logic axi_enable,
+  output logic axi_read_enable,
+  output logic axi_write_enable,
   output logic core_ready,
   output logic ring_sync_rst_n
 );
@@ -79,8 +80,48 @@ module reset_ctrl (
   assign top_rst_n = top_rst_q;
   assign port_enable = port_enable_q;
 
-  // The AXI handshakes fall with the reset itself, before any clock edge,
-  // so the synchronizer output gates them directly.
-  assign axi_enable = core_sync_rst_n & port_enable_q;
+  // The AXI handshakes fall with the reset itself, before any clock edge, and rise with the port enable. The
+  // read channels (in vlu) and the write channels (in vsu) stand at opposite ends of the south edge, some 450 um
+  // apart and far from the core reset's synchronizer, so each group has its own copy of the synchronizer and an
+  // enable register cleared by that copy, both placed by their loads beside the group's ports. A copy releases
+  // within one edge of u_core_sync, and the enable's input (the count's release point) stays 0 for at least
+  // four edges after that, so each copy's enable rises on the same edge as port_enable and falls with the reset
+  // itself: the same waveform as the synchronizer's output gating port_enable. The eighth full pass gated the
+  // ports with u_core_sync's output through 600 um of buffered wire, -56.7 ps at global routing.
+  logic axi_read_sync_rst_n;
+  logic axi_write_sync_rst_n;
+  logic axi_read_enable_q;
+  logic axi_write_enable_q;
+
+  sync_reset u_axi_read_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (axi_read_sync_rst_n)
+  );
+
+  sync_reset u_axi_write_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (axi_write_sync_rst_n)
+  );
+
+  always_ff @(posedge core_clk or negedge axi_read_sync_rst_n) begin
+    if (!axi_read_sync_rst_n) begin
+      axi_read_enable_q <= 1'b0;
+    end else begin
+      axi_read_enable_q <= core_sync_rst_n && hold_count >= PORT_RELEASE;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge axi_write_sync_rst_n) begin
+    if (!axi_write_sync_rst_n) begin
+      axi_write_enable_q <= 1'b0;
+    end else begin
+      axi_write_enable_q <= core_sync_rst_n && hold_count >= PORT_RELEASE;
+    end
+  end
+
+  assign axi_read_enable = axi_read_enable_q;
+  assign axi_write_enable = axi_write_enable_q;
 
 endmodule

@@ -9,7 +9,9 @@ module sync_reset (
   logic stage1_n;
   logic stage2_n;
 
-  // Assert at once, release after two edges
+  // Assert at once, release after two edges. Kept, so that synthesis does not merge copies that take the
+  // same reset on the same clock (reset_ctrl places one beside each AXI port group).
+  (* keep *)
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1_n <= 1'b0;

@@ -75,7 +75,8 @@ module vpu_cluster
   logic lane_rst_n;
   logic top_rst_n;
   logic port_enable;
-  logic axi_enable;
+  logic axi_read_enable;
+  logic axi_write_enable;
   logic ring_rst_sync_n;
   logic core_ready;
 
@@ -87,7 +88,8 @@ module vpu_cluster
     .lane_rst_n      (lane_rst_n),
     .top_rst_n       (top_rst_n),
     .port_enable     (port_enable),
-    .axi_enable      (axi_enable),
+    .axi_read_enable (axi_read_enable),
+    .axi_write_enable(axi_write_enable),
     .core_ready      (core_ready),
     .ring_sync_rst_n (ring_rst_sync_n)
   );
@@ -237,7 +239,7 @@ module vpu_cluster
   ) u_vlu (
     .clk             (core_clk),
     .rst_n           (top_rst_n),
-    .axi_enable      (axi_enable),
+    .axi_enable      (axi_read_enable),
     .port_enable     (port_enable),
     .test_enable     (scan_en),
     .op_valid        (vlu_op_valid),
@@ -295,7 +297,7 @@ module vpu_cluster
   ) u_vsu (
     .clk             (core_clk),
     .rst_n           (top_rst_n),
-    .axi_enable      (axi_enable),
+    .axi_enable      (axi_write_enable),
     .port_enable     (port_enable),
     .test_enable     (scan_en),
     .op_valid        (vsu_op_valid),

@@ -105,8 +105,10 @@ reason = "held by the core side with the acknowledge, taken when the synchronize
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset_ctrl.core_sync_rst_n_reg", "u_reset_ctrl.u_core_sync.stage1_n_reg"]
-reason = "asynchronous assertion, synchronized release on core_clk"
+to = ["u_reset_ctrl.core_sync_rst_n_reg", "u_reset_ctrl.u_core_sync.stage1_n_reg",
+      "u_reset_ctrl.axi_read_sync_rst_n_reg", "u_reset_ctrl.u_axi_read_sync.stage1_n_reg",
+      "u_reset_ctrl.axi_write_sync_rst_n_reg", "u_reset_ctrl.u_axi_write_sync.stage1_n_reg"]
+reason = "asynchronous assertion, synchronized release on core_clk; the core synchronizer and its copies beside the AXI read and write ports"
 
 [[crossing]]
 scheme = "reset"
