@@ -87,11 +87,11 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization 
 
 # Repair hold in shift too where the scan ports are gated: the functional case holds the gates shut, so the
 # paths from the scan inputs to their chains are timed only in shift (-22.6 ps at scan_in[16] in the fourth
-# full pass)
+# full pass). Shift's constraints hold test_mode at 1 as well as scan_en.
 if {$gate_scan_ports} {
-  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 $case_ports
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_setup_options
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $case_ports
 }
 set_dont_use $delay_cells
 detailed_placement
@@ -136,6 +136,24 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt.congestion_repair.rpt
 
 estimate_parasitics -global_routing
+
+# A level that sets route_delay_cell_removal takes out the first repair's delay cells that miss setup on the
+# routed estimate while their paths keep more hold slack than the cell's delay plus route_hold_margin, in both
+# modes where the scan ports are gated (flow/common/route_repairs.tcl)
+if {[info exists route_delay_cell_removal] && $route_delay_cell_removal} {
+  set mode_cases [list [dict create scan_en 0 test_mode 0]]
+  if {$gate_scan_ports} {
+    lappend mode_cases [dict create scan_en 1 test_mode 1]
+  }
+  prepare_insert_buffer
+  global_route -start_incremental
+  set removed [remove_blocking_delay_cells $route_setup_margin $route_hold_margin $mode_cases]
+  set_case_analysis 0 $case_ports
+  detailed_placement
+  global_route -end_incremental
+  puts "grt: $removed delay cells taken out"
+  estimate_parasitics -global_routing
+}
 
 # A level that sets route_gate_enables buffers the clock gate enables that miss setup by more than the margin
 if {[info exists route_gate_enables]} {

@@ -128,3 +128,62 @@ proc split_block_fanout {buffer_cell prefix} {
   }
   return $count
 }
+
+# Take out the delay cells of the first hold repair that the routed estimate shows to be in the way: a cell
+# whose output misses setup by more than the margin while every path through it keeps more than its own delay
+# plus the hold margin of hold slack, in each mode whose case ports are given. The first repair works on the
+# placement estimate, and in the cluster's eighth pass its cells of 103 to 133 ps stood on the load staging
+# paths that missed setup by up to 50.9 ps at global routing, where the same paths had 170 to 211 ps of hold
+# slack (run record 'Ninth full pass'). Cells are taken worst setup first, and the hold slack of the paths
+# through a later cell is lowered by the delay of each earlier cell that shares its fan-in cone's driver net,
+# so that two cells in series are not both taken on the same slack. Returns the number of cells taken out.
+proc remove_blocking_delay_cells {setup_margin hold_margin mode_cases} {
+  set cells [get_cells -quiet -filter "ref_name =~ HB*"]
+  set candidates {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    set output [get_pins $name/Y]
+    set setup [get_property $output slack_max]
+    if {$setup eq "" || $setup >= $setup_margin} continue
+    set delay [expr {[get_property $output arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    lappend candidates [list $setup $name $delay]
+  }
+  # worst hold slack through each candidate over the modes
+  set hold [dict create]
+  foreach cases $mode_cases {
+    dict for {port value} $cases {
+      set_case_analysis $value [get_ports $port]
+    }
+    foreach candidate $candidates {
+      lassign $candidate setup name delay
+      set slack [get_property [get_pins $name/Y] slack_min]
+      if {$slack eq "" || $slack > 1e6} {
+        set slack 1e6
+      }
+      if {![dict exists $hold $name] || $slack < [dict get $hold $name]} {
+        dict set hold $name $slack
+      }
+    }
+  }
+  set taken {}
+  set spent [dict create]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate setup name delay
+    # hold already spent on this cell's paths by cells taken out ahead of it on the same input net
+    set input_net [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    set used [expr {[dict exists $spent $input_net] ? [dict get $spent $input_net] : 0.0}]
+    if {[dict get $hold $name] - $used - $delay < $hold_margin} continue
+    lappend taken $name
+    set output_net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+    dict set spent $output_net [expr {$used + $delay}]
+  }
+  # remove_buffers takes the names as separate words, and with no instance found it removes every buffer of
+  # the design, so the names are checked first
+  if {[llength $taken]} {
+    if {[llength [get_cells -quiet $taken]] != [llength $taken]} {
+      error "route repairs: delay cells to take out not found"
+    }
+    remove_buffers {*}$taken
+  }
+  return [llength $taken]
+}

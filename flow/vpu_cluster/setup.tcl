@@ -88,6 +88,10 @@ set route_hold_margin 15
 # stage's estimate to global routing's (-18.4 to -57.4 ps, a path with no delay cell), so a delay cell that
 # leaves less than 50 ps is likely to miss setup once routed.
 set hold_setup_margin 50
+# The third build of the eighth pass still had the first repair's delay cells (103 to 133 ps) on the load
+# staging paths and the cmd_valid inputs that missed setup by up to 50.9 ps at global routing, where the same
+# paths had 170 to 211 ps of hold slack: take such cells out on the routed estimate (flow/common/grt.tcl)
+set route_delay_cell_removal 1
 
 # Supply shapes of the top on the lanes' layers below M6 come out of the lanes' outlines in the final stage
 set trim_block_supply_layers {M1 M2 M3 M4 M5}
