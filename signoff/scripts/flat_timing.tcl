@@ -32,8 +32,8 @@ if {[info exists ::env(FLAT_SESSION)]} {
             fail "no $check path through $lane/$port"
             continue
           }
-          puts [format "flat: lane pin %s/%s %s slack %.1f ps" $lane $port $check \
-            [sta::format_time [get_property $path slack] 3]]
+          # A path end's slack property is already in the user's unit (ps); format_time would scale it again
+          puts [format "flat: lane pin %s/%s %s slack %.1f ps" $lane $port $check [get_property $path slack]]
         }
       }
     }
