@@ -5,7 +5,8 @@
 # stage reads the routed layout with its extracted wires at both corners, then:
 #   1. gives the driver of each pin over the slew limit at SS the SLVT flavour;
 #   2. gives every data cell on a path that misses setup (by the margin) at SS the SLVT flavour, in rounds;
-#   3. takes back each swap whose cell then lies on a path that misses hold at FF.
+#   3. takes back each swap whose cell then lies on a path that misses hold at FF;
+#   4. where the level asks, gives the cells of paths that still miss hold at FF the slower RVT flavour.
 # Clock tree cells and clock gates are left as they are; registers, hold delay cells and tie cells change only as
 # drivers of slow pins.
 #
@@ -32,7 +33,9 @@ report_stage_corners 7_vt_before extracted
 # Limits and margins, in ps
 set max_slew 320.0
 set slew_target [expr {$max_slew * 0.97}]
-set setup_margin 2.0
+# A level may keep more setup margin (vt_setup_margin, ps) where sign-off's extraction reads its paths slower
+# than this stage's
+set setup_margin [expr {[info exists vt_setup_margin] ? $vt_setup_margin : 2.0}]
 set hold_margin 2.0
 set rounds 4
 
@@ -161,6 +164,64 @@ dict for {name master} $swapped {
   }
 }
 puts "vt: $taken_back swaps taken back for hold; [dict size $swapped] cells keep the SLVT flavour"
+
+# 4. A level that sets vt_hold_slowdown gives the data cells of each path that misses hold at FF the slower RVT
+# flavour, one at a time from the endpoint back, while the path still misses and the cell keeps the setup margin
+# at SS; a swap that takes setup under the margin is taken back. The kit's RVT cell of a function and drive has
+# the same outline and pins, so nothing moves and no wire changes, where a delay cell would need a new route.
+proc rvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base]} {
+    return ""
+  }
+  if {[regexp {^(ICG|DHL|DLL|TAPCELL|FILLER|DECAP|DFF|SDF|TIE)} $base]} {
+    return ""
+  }
+  return "${base}_ASAP7_75t_R"
+}
+set hold_swaps 0
+if {[info exists vt_hold_slowdown] && $vt_hold_slowdown} {
+  # A swap invalidates the path objects found before it, so take the endpoints first and find each one's
+  # path again
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+      -slack_max $hold_margin] { get_full_name [get_property $path endpoint] }]
+  foreach endpoint_name $endpoints {
+    set endpoint [get_pins $endpoint_name]
+    set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+    if {$path eq ""} continue
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [$inst isBlock]} continue
+      set cells [linsert $cells 0 $inst]
+    }
+    foreach inst $cells {
+      if {[get_property $endpoint slack_min] >= $hold_margin} break
+      set name [$inst getName]
+      set twin [rvt_twin $inst]
+      if {$twin eq "" || [dict exists $swapped $name] || [on_clock_network $inst]} continue
+      set old_master [[$inst getMaster] getName]
+      replace_cell [get_cells $name] $twin
+      set keeps 1
+      foreach pin [output_pins $inst] {
+        if {$pin ne "NULL" && [get_property $pin slack_max] < $setup_margin} {
+          set keeps 0
+        }
+      }
+      if {$keeps} {
+        dict set swapped $name $old_master
+        incr hold_swaps
+      } else {
+        replace_cell [get_cells $name] $old_master
+      }
+    }
+    puts [format "vt: hold at %s %.1f ps after the slower flavours" [get_full_name $endpoint] \
+      [get_property $endpoint slack_min]]
+  }
+  puts "vt: $hold_swaps cells given the RVT flavour for hold"
+}
 
 set channel [open $build_dir/7_vt.swaps.new w]
 puts $channel "# Threshold-voltage swaps of the routed database, written by flow/common/vt_eco.tcl: instance, new master, old master"

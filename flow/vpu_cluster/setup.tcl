@@ -93,6 +93,13 @@ set hold_setup_margin 50
 # paths had 170 to 211 ps of hold slack: take such cells out on the routed estimate (flow/common/grt.tcl)
 set route_delay_cell_removal 1
 
+# Threshold-voltage ECO (flow/common/vt_eco.tcl). The ninth pass's routed cluster read +2.6 ps of setup on this
+# flow's extraction and -3.1 ps on sign-off's (axi_wready to u_vsu.buffer_beat[19]), so the ECO keeps 10 ps of
+# setup margin; and its three hold misses at FF (axi_rdata[121] into the load return buffer, -3.7 ps at
+# sign-off) sit behind an LVT input buffer, so cells of paths that miss hold may take the slower RVT flavour.
+set vt_setup_margin 10.0
+set vt_hold_slowdown 1
+
 # Supply shapes of the top on the lanes' layers below M6 come out of the lanes' outlines in the final stage
 set trim_block_supply_layers {M1 M2 M3 M4 M5}
 

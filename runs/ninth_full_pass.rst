@@ -1,0 +1,185 @@
+Ninth full pass: the cluster's AXI enables and the first hold repair's cells, and the cluster routed again
+=========================================================================================================
+
+The build folder of the eighth pass was still on the machine, with the lane of that pass (signed off) and the
+cluster's third build at global routing. This pass read that build's paths, fixed the two causes that they
+showed, built the cluster again from synthesis to global routing, and routed it in detail.
+
+The third build's paths
+-----------------------
+
+A session on the third build's global routing database (SS, global-route parasitics, functional case) listed
+80 endpoints under 0 ps. Two causes stood behind all of them:
+
+- ``axi_bready`` and ``axi_wvalid`` (-56.7 and -56.0 ps): ``reset_ctrl`` gated the AXI handshakes with the
+  core reset synchronizer's output, which stood at (42, 129) um beside ``core_rst_n`` on the west edge, while
+  the write ports are at x = 493 to 500 um on the south edge. The path ran through an OR, five placement
+  buffers and an inverter, with 22 to 63 ps of wire before each buffer input.
+- Every other miss had a delay cell of the first hold repair in series: on the load staging beats from the
+  load return pointer (``hold25120``, HB4xp67, 132.7 ps, on ``g_held[1].beat[52]`` at -50.9 ps; ``hold24992``,
+  110.4 ps, on ``t_ordered[2]`` at -32.4 ps), and on the command queue from ``cmd_valid`` (``hold24231``,
+  129.3 ps, -24.8 ps). The same session's hold paths through ``hold25120`` and ``hold24992`` had +211.0 and
+  +170.4 ps of hold slack on the routed estimate: the repair had put them in on the placement estimate, which
+  had the gated registers' clocks wrong by that much.
+
+Fixes
+-----
+
+- RTL of commit 825dc88: the AXI read and write port groups each take a copy of the core reset synchronizer
+  and an enable register that the copy clears, so the handshakes still fall with the reset itself and rise
+  with the port enable, but from a register of their own with no gate after it. Synthesis keeps the copies
+  (``(* keep *)`` on the synchronizer's process; without it Yosys merged them into one). The crossings list of
+  the sign-off configuration names the copies. ``signoff run signoff/vpu_cluster.toml --only
+  lock,design,bench,coverage,mutants`` passed on it (16 benches, 3 coverage items, 2 mutant items).
+- Flow of commit dc9148a: at global routing, a delay cell of the first repair whose output misses setup by more
+  than ``route_setup_margin`` is taken out if every path through it keeps more hold slack than its own delay
+  plus ``route_hold_margin``, in the functional and shift cases (``remove_blocking_delay_cells`` in
+  flow/common/route_repairs.tcl, set for the cluster by ``route_delay_cell_removal``). A trial on the third
+  build's database (SS only, functional and shift) took out 53 cells: TNS -1,314.7 to -248.4 ps, WNS still
+  -56.7 ps at ``axi_bready``, worst hold +23.4 ps before and after. OpenROAD's ``remove_buffers`` takes the
+  names as separate words, and given names that it cannot find it removes every buffer of the design (the
+  first trial did that and crashed in the global router); the procedure now checks the names first.
+- The shift-mode hold repair at global routing now holds ``test_mode`` at 1 with ``scan_en``, as the shift
+  constraints do.
+
+Build on commit dc9148a
+-----------------------
+
+``make cluster-synth``, then the cluster to global routing (``FLOW_THREADS=8``, the lane's outputs given to
+make as old):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Eighth pass, third build
+     - This build
+   * - Synthesis
+     - 50,553 cells
+     - 50,339 cells (LVT 11,499, RVT 34,331, SLVT 4,509; SLVT 9.0%)
+   * - Detailed placement, setup
+     - +20.7 ps
+     - +21.5 ps
+   * - Clock tree stage, setup
+     - +20.4 ps
+     - +20.1 ps (TNS 0)
+   * - Lane pins (early), spread
+     - 346.4 to 348.9 ps, 2.5 ps
+     - 331.2 to 332.5 ps, 1.3 ps
+   * - Top flip-flops' spread, early / late
+     - 31.2 / 35.6 ps
+     - 40.1 / 47.3 ps
+   * - First hold repair
+     - 2,817 delay cells
+     - 3,720 delay cells, and ``RSZ-0064`` (not every check within the margin)
+   * - Delay cells taken out
+     - (trial: 53)
+     - 0
+   * - Setup repair at global routing
+     - 
+     - 1,075 endpoints, from -175.3 ps (``axi_bready``) to +10.2 ps on its estimate
+   * - Hold repair at global routing
+     - 
+     - 1,094 endpoints, -55.2 ps (``u_odd`` SRAM data input) to -16.2 ps, one cell
+   * - Global routing
+     - no overflow, 12.20%
+     - no overflow, 12.34%
+   * - Setup, hold at global routing
+     - -56.7 ps (TNS -1,314.7 ps), -4.0 ps
+     - **-3.7 ps** (TNS -5.7 ps; ``g_held[1].beat[120]`` and ``range_in_stride[29]``), hold -16.2 ps at FF
+       (TNS -50.5 ps)
+
+Setup at global routing is within 4 ps of 0 on two endpoints. The three hold misses are the command queue's
+``count[0]``, ``count[1]`` and ``ready_q`` from ``cmd_valid`` at FF (-16.2, -14.7 and -15.8 ps): no delay cell
+on the path, whose capture clock arrives 82 ps after the port budget's reference (440.0 against 357.8 ps at
+FF), with a minimum input delay of 0; the hold repair at global routing put one cell in and stopped
+(``RSZ-0064``), since these paths also carry the 410 ps setup budget of ``cmd_valid``.
+
+What was not as planned:
+
+- The global placer put both new enable registers and their synchronizer copies at about (118, 36) um, beside
+  the read ports and the reset counter that feeds them, not beside the write ports at x = 493 to 500 um. The
+  path to ``axi_bready`` was the worst before the stage's setup repair (-175.3 ps); the repair's buffering
+  took it off the list, and it is not among the misses at the stage's end.
+- The removal took out no cell in this build. The trial had SS alone; the stage has SS and FF, and FF's hold
+  slack decides. The cells' FF hold slack was not read in this pass, so this is a likely cause, not a finding.
+
+Detailed route
+--------------
+
+``make build/vpu_cluster/7_route.odb FLOW_THREADS=13`` (the global routing database and the lane's outputs
+given to make as old), alone on the machine but for a CI dry run in its first 25 minutes::
+
+    [INFO DRT-0199]   Number of violations = 19536.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 2226.      (1)
+    [INFO DRT-0199]   Number of violations = 1083.      (2)
+    [INFO DRT-0199]   Number of violations = 28.        (3)
+    [INFO DRT-0199]   Number of violations = 2.         (4, 5)
+    [INFO DRT-0199]   Number of violations = 0.         (6)
+    route: 0 violations after detailed routing
+    [INFO ANT-0002] Found 0 net violations.
+
+33 minutes from start to the saved database, at a peak of 12.6 GB. The fifth pass's route of this outline,
+with the double-width clock rule, took 3 h 58 min on 14 threads at 28.4 GB and ended with 7 violations, all on
+that rule; with every clock net at the default rule the route ends clean, and the log has no ``DRT-0073``.
+
+Threshold-voltage ECO and final stage
+-------------------------------------
+
+``make cluster-gds FLOW_THREADS=13`` (same ``-o`` list). The flow's own extraction, SS and FF::
+
+    7_vt_before: setup WNS -9.3 ps, TNS -269.6 ps; hold WNS -4.1 ps, TNS -8.2 ps (extracted)
+    vt: 9 drivers of slow pins given the SLVT flavour
+    vt: 1 pins over the 320.0 ps limit after the swaps
+    vt: round 1, 49 cells swapped in all, setup WNS 2.6 ps
+    final: setup WNS 2.6 ps, TNS 0.0 ps; hold WNS -4.1 ps, TNS -8.2 ps (extracted)
+
+Setup is met on the flow's extraction for the first time at the cluster (the fifth pass read -100.3 ps). The
+three hold misses are at FF: ``u_vlu.g_rb[1].beat[121]`` and ``g_rb[0].beat[121]`` from ``axi_rdata[121]``
+(-4.1 and -4.0 ps; an input buffer and an AND, 57.9 ps from the port, against a capture clock 47.7 ps after
+the port budget's reference) and the scan input of ``u_vsu.s_write_ptr[1]`` (-0.1 ps). The pin over the slew
+limit is the ``scan_out[12]`` port buffer (329.4 ps at SS), at the west edge at y = 287.8 um, which a BUFx24 at
+x = 177 um drives over 177 um of the strip above the lanes: the fifth pass's cause (pending row
+``vpu_cluster:electrical:slew/*``), smaller by 4.5 times.
+
+Flat timing and clock insertion
+-------------------------------
+
+Both scripts on sign-off's views of the two levels (the lane's from the eighth pass's whole run, the cluster's
+from this pass's run, which had written its netlist and parasitics): ``make flat-timing`` and ``make
+clock-insertion``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth pass
+     - This pass
+   * - Flat setup, func SS
+     - -67.4 ps (TNS -165.0 ps)
+     - -12.1 ps (TNS -426.7 ps)
+   * - Flat hold, func and shift FF
+     - -10.3 ps
+     - -0.1 ps (``u_vsu.s_write_ptr[1]`` scan input); SS +15.5 ps
+   * - Port to registers (5% late derate)
+     - 775.8 ps
+     - 702.5 ps, against 595 ps
+   * - Skew across lanes and top (derated)
+     - 160.8 ps
+     - 131.5 ps, against 100 ps
+   * - Port to lane pins
+     - 381.9 to 402.6 ps, 20.7 ps apart
+     - 347.1 to 353.6 ps, 6.5 ps apart (within 15 ps); against the re-derived 315 ps
+   * - Lane pin to registers, skew inside a lane (derated)
+     - 313 ps, 74 ps
+     - 302.9 to 303.5 ps, 79.1 ps; against 250 and 40 ps
+
+The flat setup misses are ``u_vsu.buffer_beat[*]``, ``axi_wdata[*]`` and one completion backlog register, all
+behind ``axi_wready``: its port buffer (BUFx2) drives 20.3 fF with a 116.9 ps edge, and a BUFx2 fanout buffer
+after the enable's OR drives 24 loads with a 133.4 ps edge; the input delay of 460 ps is referenced to the
+registers' mean arrival, which the flat design takes as a lane leaf at 620.4 ps. Tool warning 1010 (core_clk
+and ring_clk have no common period) stays counted as a problem (108 lines).
+
+The script printed each lane pin's slack 10^12 times too large: it passed a path end's slack, which is already
+in ps, through ``sta::format_time``. The printed figures were not judged; the line is fixed (commit of this
+record) and the figures below are from the run after the fix.
