@@ -83,10 +83,11 @@ module reset_ctrl (
   // The AXI handshakes fall with the reset itself, before any clock edge, and rise with the port enable. The
   // read channels (in vlu) and the write channels (in vsu) stand at opposite ends of the south edge, some 450 um
   // apart and far from the core reset's synchronizer, so each group has its own copy of the synchronizer and an
-  // enable register cleared by that copy, both placed by their loads beside the group's ports. A copy releases
-  // within one edge of u_core_sync, and the enable's input (the count's release point) stays 0 for at least
-  // four edges after that, so each copy's enable rises on the same edge as port_enable and falls with the reset
-  // itself: the same waveform as the synchronizer's output gating port_enable. The eighth full pass gated the
+  // enable register cleared by that copy, both placed by their loads beside the group's ports, and the copy's
+  // output gates the enable register's. A copy releases within one edge of u_core_sync, and the enable's input
+  // (the count's release point) stays 0 for at least four edges after that, so each copy's enable rises on the
+  // same edge as port_enable and falls with the reset itself: the same waveform as the synchronizer's output
+  // gating port_enable. The eighth full pass gated the
   // ports with u_core_sync's output through 600 um of buffered wire, -56.7 ps at global routing.
   logic axi_read_sync_rst_n;
   logic axi_write_sync_rst_n;
@@ -121,7 +122,11 @@ module reset_ctrl (
     end
   end
 
-  assign axi_read_enable = axi_read_enable_q;
-  assign axi_write_enable = axi_write_enable_q;
+  // The copy's output gates its enable as well, so the handshakes are low from the reset's first instant
+  // whatever state the enable register starts in: its clear acts on the copy's falling edge, which a copy that
+  // starts low never makes (the lane's gate-level runs of the ninth pass, from random starts, saw arvalid at 1
+  // in cycle 0 without this gate).
+  assign axi_read_enable = axi_read_sync_rst_n && axi_read_enable_q;
+  assign axi_write_enable = axi_write_sync_rst_n && axi_write_enable_q;
 
 endmodule

@@ -183,3 +183,88 @@ and ring_clk have no common period) stays counted as a problem (108 lines).
 The script printed each lane pin's slack 10^12 times too large: it passed a path end's slack, which is already
 in ps, through ``sta::format_time``. The printed figures were not judged; the line is fixed (commit of this
 record) and the figures below are from the run after the fix.
+
+First whole sign-off run of the cluster
+---------------------------------------
+
+``signoff run signoff/vpu_cluster.toml --record -j 12`` on the final stage above (flow of commit dc9148a, 49
+threshold-voltage swaps), 1 h 15 min::
+
+    SIGNOFF FAIL vpu_cluster (not signed off): 22 passed; failed: size, routing, ir, clocks, levels;
+        open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``drc``, ``lvs``, ``grid``, ``macros``, ``placement``, ``parasitics``, ``corners``, ``power``,
+       ``crossings``, ``equiv``, ``rtl``, ``structure``, ``gatesim``, ``mutants``, ``sdc``, ``constrained``,
+       ``exceptions``, ``goals``
+     - pass; ``drc`` reported 47 minutes into the run (in the fifth pass it had not ended after 100 minutes)
+   * - ``routing``
+     - 0 violations, 0 opens, 0 shorts, 669,804 um of wire; fails only on the fifth pass's pending row, which
+       nothing fails under any more (row removed)
+   * - ``ir``
+     - VDD 1.837%, VSS 1.835% (11.6 mV) at ``u_vsu.u_stage_high.u_mem`` (461.2, 49.9 um), against the top's
+       2%; fails only on the stale pending row (removed). The fifth pass read 2.82% on VDD
+   * - ``clocks``
+     - clock slew 55.3 ps at TT against 60 ps, port skew 32.1 ps at SS against 50.9 ps, latency 570.0 ps at
+       SS; fails only on the two stale pending rows (removed)
+   * - ``power``
+     - 280.9 mW over the virus window at SS in all, of which sign-off's macro column is 265.3 mW (each lane
+       at its own run's 57.99 mW, the SRAMs at their Liberty power plus the specification's figure)
+   * - ``slack``
+     - setup -3.1 ps at func SS (17 of 23,306 endpoints, 33.7 ps in all) from ``axi_wready`` to
+       ``u_vsu.buffer_beat[19]``; hold -3.7 ps at FF in func and shift on 3 endpoints (``axi_rdata[121]`` into
+       ``u_vlu.g_rb[*].beat[121]``); TT and every other check pass (pending rows)
+   * - ``electrical``
+     - one pin over 320 ps of slew: the ``scan_out[12]`` port buffer, 329.4 ps at SS (pending row)
+   * - ``size``
+     - 45,436 cells in the synthesized top, buffers and ties aside, against 45,000 (new pending row
+       ``vpu_cluster:size:cells``)
+   * - ``levels``
+     - the lane's report of the eighth pass predates this pass's RTL change (``rtl/sync_reset.sv`` and the
+       cluster's files are among the lane run's inputs); the lane's whole run is repeated below
+
+The flow's extraction read +2.6 ps on the path that sign-off read at -3.1 ps, so the threshold-voltage ECO
+keeps 10 ps of setup margin at the cluster now (``vt_setup_margin``). The three hold misses have no cell that
+a faster flavour put there: the ECO may now give the cells of such paths the slower RVT flavour, where setup
+keeps the margin (``vt_hold_slowdown``). Its first try crashed in OpenSTA (an assertion in the vertex table)
+when it read a path found before a swap; it now takes the endpoints first and finds each path again.
+
+Second final stage (flow of commit fa857c2; the earlier stages' databases given to make as old, since the new
+settings are read by the threshold-voltage stage alone)::
+
+    vt: round 1, 92 cells swapped in all, setup WNS 10.2 ps
+    vt: hold at u_vlu.g_rb[1].beat[121]_reg/D -0.5 ps after the slower flavours
+    vt: hold at u_vlu.g_rb[0].beat[121]_reg/D -0.3 ps after the slower flavours
+    vt: hold at u_vsu.s_write_ptr[1]_reg/SI -0.1 ps after the slower flavours
+    vt: 1 cells given the RVT flavour for hold
+    final: 93 threshold-voltage swaps applied
+    final: setup WNS 10.2 ps, TNS 0.0 ps; hold WNS -0.5 ps, TNS -1.0 ps (extracted)
+
+The one slower cell is the LVT input buffer of ``axi_rdata[121]``; the AND behind it is RVT already, and the
+scan input of ``s_write_ptr[1]`` has no cell between the two registers. What is left needs a delay cell and
+so a new route of those nets.
+
+The lane's whole run again, and a start-up fault of the AXI enables
+-------------------------------------------------------------------
+
+The lane's sign-off run reads the cluster's RTL too (its gate-level runs put the lane's netlists into the
+cluster's bench), so it was run again after this pass's RTL change: ``signoff run signoff/vpu_lane.toml
+--record -j 4``, on the eighth pass's lane layout::
+
+    FAIL  gatesim      0 of 24 items passed, 1684 s
+        fail synth/test=sustained: fails from seed1: BENCH FAIL, after: ERROR axi: valid driven in reset
+            (ar 1 aw 0 w 0) (cycle 0)
+    SIGNOFF FAIL vpu_lane (not signed off): 27 passed; failed: gatesim
+
+Every other check passed as in the eighth pass. The fault is the RTL of commit 825dc88: each AXI enable
+register is cleared by its synchronizer copy's falling edge, and a copy that a random start leaves low never
+makes that edge, so the register keeps its start value until the first clock edge: ``axi_arvalid`` at 1 in
+cycle 0 with the reset held. The cluster's own run had passed its gate-level runs (its reset_ctrl is in gates
+there), and the RTL bench starts every register at 0. The enable is now the copy's output AND the register
+(RTL of this record's commit), which is low from the reset's first instant as the eighth pass's gate was; the
+copy stands beside the register, so the gate adds no long wire. The cluster's layout of this pass predates that
+change, so it is to be built again on it.
