@@ -117,8 +117,8 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   detailed route now at 33 minutes, a clean rebuild of both levels (about 2 h 30 min) with both whole runs
   (the lane's about 30 min, the cluster's about 1 h 15 min) fits a session.
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in a dry run on cf7d4c5 (a clean clone with an empty HOME) in about 14 minutes, with
-  the cluster's sign-off run beside it.
+- CI (`.ci/run`) passed in dry runs on cf7d4c5 and on 7abba56 (clean clones with an empty HOME), about 14
+  minutes each.
 
 ## Using the repository
 
