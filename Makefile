@@ -257,14 +257,17 @@ flat-selftest: flat-views
 
 # Rebuild both levels to GDS, run sign-off on the lane and then the cluster, then the project's own scripts,
 # and write the results table. A failing step does not stop the others; the target fails at the end.
+# SIGNOFF_JOBS pins the cores of each sign-off run, SIGNOFF_RECORD=--record writes its figures to runs/signoff.csv.
 OWN_CHECKS = xprop scan-lane scan-cluster flat-timing clock-insertion utilization slvt power-compare ir-margin
+SIGNOFF_JOBS ?= 10
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) lane-gds lane-abstract
 	$(MAKE) cluster-gds bumps-check
 	@mkdir -p build/own
 	@rm -f build/own/*.status
-	-signoff run signoff/vpu_lane.toml
-	-signoff run signoff/vpu_cluster.toml
+	-signoff run signoff/vpu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	-signoff run signoff/vpu_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1; echo $$? > build/own/$$check.status; \

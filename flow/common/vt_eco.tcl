@@ -6,9 +6,10 @@
 #   1. gives the driver of each pin over the slew limit at SS the SLVT flavour;
 #   2. gives every data cell on a path that misses setup (by the margin) at SS the SLVT flavour, in rounds;
 #   3. takes back each swap whose cell then lies on a path that misses hold at FF;
-#   4. where the level asks, gives the cells of paths that still miss hold at FF the slower RVT flavour.
+#   4. where the level asks, gives the cells of paths that still miss hold at FF the slower RVT flavour, the
+#      launching register last.
 # Clock tree cells and clock gates are left as they are; registers, hold delay cells and tie cells change only as
-# drivers of slow pins.
+# drivers of slow pins, and registers also as the launching register of a path that misses hold.
 #
 # The stage writes the swaps (7_vt.swaps: a Tcl list of instance, new master and old master on each line), and the final stage applies them
 # to the routed database. It saves no database of its own, since a database written after extraction lost
@@ -169,15 +170,33 @@ puts "vt: $taken_back swaps taken back for hold; [dict size $swapped] cells keep
 # flavour, one at a time from the endpoint back, while the path still misses and the cell keeps the setup margin
 # at SS; a swap that takes setup under the margin is taken back. The kit's RVT cell of a function and drive has
 # the same outline and pins, so nothing moves and no wire changes, where a delay cell would need a new route.
-proc rvt_twin {inst} {
+# The launching register comes last: a register that drives the next one's scan input with no cell between
+# (the ninth pass's u_vsu.c_held[90] into u_vsu.s_write_ptr[1], -0.1 ps at sign-off) has no other cell to
+# slow. Its own flavour also sets the hold time of its data inputs, so its swap is taken back where any of them
+# then misses hold that did not before.
+proc rvt_twin {inst {registers_too 0}} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base]} {
     return ""
   }
-  if {[regexp {^(ICG|DHL|DLL|TAPCELL|FILLER|DECAP|DFF|SDF|TIE)} $base]} {
+  if {[regexp {^(ICG|DHL|DLL|TAPCELL|FILLER|DECAP|TIE)} $base]} {
+    return ""
+  }
+  if {!$registers_too && [regexp {^(DFF|SDF)} $base]} {
     return ""
   }
   return "${base}_ASAP7_75t_R"
+}
+proc input_hold_slacks {inst} {
+  set slacks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK}} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL"} {
+      lappend slacks [get_property $pin slack_min]
+    }
+  }
+  return $slacks
 }
 set hold_swaps 0
 if {[info exists vt_hold_slowdown] && $vt_hold_slowdown} {
@@ -197,16 +216,23 @@ if {[info exists vt_hold_slowdown] && $vt_hold_slowdown} {
       if {$inst eq "NULL" || [$inst isBlock]} continue
       set cells [linsert $cells 0 $inst]
     }
+    set launch [lindex $cells end]
     foreach inst $cells {
       if {[get_property $endpoint slack_min] >= $hold_margin} break
       set name [$inst getName]
-      set twin [rvt_twin $inst]
+      set twin [rvt_twin $inst [expr {$inst eq $launch}]]
       if {$twin eq "" || [dict exists $swapped $name] || [on_clock_network $inst]} continue
       set old_master [[$inst getMaster] getName]
+      set inputs_before [input_hold_slacks $inst]
       replace_cell [get_cells $name] $twin
       set keeps 1
       foreach pin [output_pins $inst] {
         if {$pin ne "NULL" && [get_property $pin slack_max] < $setup_margin} {
+          set keeps 0
+        }
+      }
+      foreach before $inputs_before after [input_hold_slacks $inst] {
+        if {$after < $hold_margin && $after < $before} {
           set keeps 0
         }
       }
