@@ -383,6 +383,13 @@ pin, and each column has two taps beside that lane's leaf, on the leaf's
 input: one for the ungated flip-flops and one for the clock gates. Each tap
 is delayed until its latest leaf meets the lanes' mean register arrival.
 SRAM clock pins hang on the register tree, not on a separate macro tree.
+The tree is balanced on placement parasitics, which make a long clock wire
+in the sparse band slower than extraction does; a tap that the tree stage
+took from the trunk some stages up came out early once routed (tenth full
+pass: the west column's gated registers 41.6 ps ahead of the register taps).
+After detailed routing a clock tap ECO measures each tap on the extraction
+and puts whole delay buffers ahead of a tap that comes early, never past the
+register taps, and the block is routed again in detail.
 A clock gate takes its clock ahead of its flip-flops, so no clock gate's
 enable may come from an input port through logic: the write buffer and
 output register of ``vsu`` (behind ``axi_wready``), the completion unit's

@@ -12,7 +12,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 
 .PHONY: FORCE lane-synth lane-floorplan lane-gpl lane-place lane-check lane-abstract lane-cts lane-grt lane-route lane-route-eco lane-vt lane-final lane-gds lane-eco lane-picture \
-	cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-check cluster-cts cluster-grt cluster-route cluster-route-eco cluster-vt cluster-final cluster-gds cluster-eco cluster-picture \
+	cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-check cluster-cts cluster-grt cluster-route cluster-route-eco cluster-vt cluster-final cluster-gds cluster-eco cluster-picture cluster-clock-eco \
 	cluster-macro-route flow-clean
 
 FORCE:
@@ -115,21 +115,21 @@ build/$(2)/7_eco.odb: build/$(2)/keys/eco
 # Threshold-voltage ECO on the routed database: drivers of slow pins and cells on paths that miss setup take
 # the SLVT flavour of their cell, which has the same outline and pins, so nothing moves and nothing is routed
 # again; swaps that would break hold are taken back. The final stage applies the swaps to the routed database.
-build/$(2)/keys/vt: build/$(2)/7_route.odb $(flow_common) flow/common/vt_eco.tcl flow/$(2)/setup.tcl \
+build/$(2)/keys/vt: build/$(2)/$$($(2)_routed).odb $(flow_common) flow/common/vt_eco.tcl flow/$(2)/setup.tcl \
 		constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
 build/$(2)/7_vt.swaps: build/$(2)/keys/vt
 	@echo "flow: threshold-voltage ECO of $(2)"
-	$$($(2)_openroad) -log build/$(2)/logs/7_vt.log flow/common/vt_eco.tcl
+	ROUTED_STAGE=$$($(2)_routed) $$($(2)_openroad) -log build/$(2)/logs/7_vt.log flow/common/vt_eco.tcl
 
-build/$(2)/keys/final: build/$(2)/7_route.odb build/$(2)/7_vt.swaps $(flow_common) flow/common/final.tcl flow/$(2)/setup.tcl \
-		constraints/$(2).func.sdc FORCE
+build/$(2)/keys/final: build/$(2)/$$($(2)_routed).odb build/$(2)/7_vt.swaps $(flow_common) flow/common/final.tcl \
+		flow/$(2)/setup.tcl constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
 build/$(2)/final.odb: build/$(2)/keys/final
 	@echo "flow: fill and final views of $(2)"
-	$$($(2)_openroad) -log build/$(2)/logs/8_final.log flow/common/final.tcl
+	ROUTED_STAGE=$$($(2)_routed) $$($(2)_openroad) -log build/$(2)/logs/8_final.log flow/common/final.tcl
 
 build/$(2)/final.def build/$(2)/final.v build/$(2)/final.spef build/$(2)/final.streams: build/$(2)/final.odb
 
@@ -177,8 +177,27 @@ vpu_cluster_gds_inputs = build/vpu_lane/final.gds
 vpu_cluster_views = build/vpu_lane/abstract/vpu_lane.lef build/vpu_lane/abstract/vpu_lane_SS.lib \
 	build/vpu_lane/abstract/vpu_lane_TT.lib build/vpu_lane/abstract/vpu_lane_FF.lib
 
+# The routed database that the threshold-voltage ECO and the final stage take: the lane's detailed route, and
+# the cluster's after its clock tap ECO (flow/vpu_cluster/clock_eco.tcl)
+vpu_lane_routed = 7_route
+vpu_cluster_routed = 7_clock
+
 $(eval $(call level_rules,lane,vpu_lane))
 $(eval $(call level_rules,cluster,vpu_cluster))
+
+# Clock tap ECO of the routed cluster: delay buffers ahead of the taps whose sinks come early on the routed
+# wires' extraction, and the block routed again in detail on its global routing guides
+build/vpu_cluster/keys/clock_eco: build/vpu_cluster/7_route.odb $(flow_common) flow/vpu_cluster/clock_eco.tcl \
+		flow/vpu_cluster/setup.tcl constraints/vpu_cluster.func.sdc build/vpu_cluster/keys/drt_end_iter \
+		$(vpu_cluster_views) FORCE
+	$(update_key)
+
+build/vpu_cluster/7_clock.odb: build/vpu_cluster/keys/clock_eco
+	@echo "flow: clock tap ECO of vpu_cluster"
+	DRT_END_ITER=$(DRT_END_ITER) $(vpu_cluster_openroad) -log build/vpu_cluster/logs/7_clock.log \
+		flow/vpu_cluster/clock_eco.tcl
+
+cluster-clock-eco: build/vpu_cluster/7_clock.odb
 
 # Lane abstract, one corner a session. It comes from the routed lane with its extracted parasitics. With
 # LANE_ABSTRACT_SOURCE set to an earlier stage (5_cts or 6_grt), it comes from that stage's database with

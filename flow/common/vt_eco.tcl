@@ -17,7 +17,9 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
-open_stage_corners $build_dir/7_route.odb {SS FF}
+# The routed database: the detailed route, or a level's later routed stage (ROUTED_STAGE, from flow/flow.mk)
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "7_route"}]
+open_stage_corners $build_dir/$routed_stage.odb {SS FF}
 set ::clock_tree_built 1
 read_constraints
 apply_flow_settings

@@ -1,0 +1,236 @@
+# Clock tap ECO on the routed cluster
+#
+# The clock tree stage balances the top's taps (clock_registers_N and clock_gates_N, one pair for each lane's
+# column) on placement parasitics with the tree's wires taken on M5. Extraction gives a long clock wire in the
+# sparse south band far less delay: in the tenth pass the trunk net that feeds the west column's gate tap (245 um
+# from a trunk stage four stages up, raised there by the tree stage) took 44 ps less at FF once routed and
+# extracted than on that estimate, so the gated registers of the west column were clocked 38 ps before the
+# registers and SRAMs that they feed (hold -20.6 ps at FF on 418 endpoints, setup -38.2 ps at SS the other way,
+# run record 'Tenth full pass'). This stage measures each tap's sinks on the routed wires' extraction, puts delay
+# buffers ahead of each tap whose sinks come early, legalizes them, routes the nets that they touch globally,
+# and routes the block again in detail on its global routing guides.
+# A tap whose sinks come late is reported and left, since only a new trunk could take it earlier.
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+open_stage_corners $build_dir/7_route.odb {SS FF}
+set ::clock_tree_built 1
+read_constraints
+apply_flow_settings
+set block [ord::get_db_block]
+
+proc extract {name} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(CLOCK_ECO_SPEF)]} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(CLOCK_ECO_SPEF)
+  }
+} else {
+  extract 7_clock_before
+}
+report_stage_corners 7_clock_before extracted
+
+# Arrival midway between early and late at SS, in ps
+proc arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+proc mean_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+}
+
+# Register and SRAM clock pins below a tap, through buffers and clock gates
+proc sinks {tap} {
+  set pins {}
+  set pending [list [[$tap findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set term [[$iterm getMTerm] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {$master eq $::clock_gate_cell} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[$inst isBlock] || $term eq "CLK"} {
+        lappend pins [sta::find_pin "[$inst getName]/$term"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Target: the lanes' registers, from the lane pins and the lane abstract's insertion, as the tree stage takes it
+set lane_view [open [dict get [dict get $hard_block_views vpu_lane] SS]]
+set lane_liberty [read $lane_view]
+close $lane_view
+set clock_pin_text [string range $lane_liberty [string first "pin(\"$clock_port\")" $lane_liberty] end]
+set lane_insertion {}
+foreach side {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
+  if {![regexp $pattern $clock_pin_text -> value]} {
+    error "clock_eco: the lane abstract gives no ${side}_clock_tree_path on $clock_port"
+  }
+  lappend lane_insertion $value
+}
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vpu_lane"} {
+    lappend lane_pins [sta::find_pin "[$inst getName]/$clock_port"]
+  }
+}
+set target [expr {[mean_arrival $lane_pins] + ([lindex $lane_insertion 0] + [lindex $lane_insertion 1]) / 2.0}]
+
+set taps [lsort [lmap inst [$block getInsts] {
+  expr {[regexp {^clock_(registers|gates)_\d+$} [$inst getName]] ? $inst : [continue]}
+}]]
+if {[llength $taps] != 8} {
+  error "clock_eco: [llength $taps] taps found, the tree has 8"
+}
+proc report_taps {label} {
+  global taps target tap_sinks
+  set all {}
+  foreach tap $taps {
+    set pins [dict get $tap_sinks [$tap getName]]
+    set times [lmap pin $pins { arrival $pin }]
+    lappend all {*}$times
+    puts [format "clock_eco: %s %s: %d sinks, mean %.1f ps, %.1f to %.1f ps, against the lanes' registers at %.1f ps" \
+      $label [$tap getName] [llength $pins] [mean_arrival $pins] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] $target]
+  }
+  puts [format "clock_eco: %s top sinks %.1f to %.1f ps" $label [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+}
+set tap_sinks [dict create]
+foreach tap $taps {
+  dict set tap_sinks [$tap getName] [sinks $tap]
+}
+report_taps before
+
+# Bring each tap's sinks towards the mean of the register taps' sinks, which feed the SRAMs and most of the top's
+# flip-flops: a tap that comes earlier by at least one step gets as many whole delay buffers ahead of it as fit
+# in that, so that no tap comes after the register taps. A gated register also takes data from the ports, whose
+# hold budget counts from the mean clock arrival at the cluster's registers: in the tenth pass's first run of this
+# stage, two buffers (rounded from 41.6 ps) on the west column's gate tap put the AXI read data inputs into the
+# load return buffer at -19.8 ps of hold at FF. The step is a delay buffer driving the next one beside it at SS.
+set register_pins [concat {*}[lmap tap $taps {
+  expr {[string match clock_registers_* [$tap getName]] ? [dict get $tap_sinks [$tap getName]] : [continue]}
+}]]
+set top_target [mean_arrival $register_pins]
+# The step is measured on the tree's own delay buffers that drive another delay buffer beside them, as the
+# median of their delays at SS on the extraction
+set delay_cell BUFx4_ASAP7_75t_L
+set delays {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $delay_cell || ![string match clock_* [$inst getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [$inst getMaster]} continue
+  set next [[lindex $loads 0] getInst]
+  lappend delays [expr {[arrival [sta::find_pin "[$next getName]/A"]] - [arrival [sta::find_pin "[$inst getName]/A"]]}]
+}
+if {[llength $delays] < 5} {
+  error "clock_eco: [llength $delays] chained delay buffers to measure the step on, at least 5 needed"
+}
+set step [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+puts [format "clock_eco: register taps' sinks at %.1f ps on average; a delay buffer takes %.1f ps at SS (median of %d)" \
+  $top_target $step [llength $delays]]
+global_route -start_incremental
+set added {}
+set index 0
+foreach tap $taps {
+  set early [expr {$top_target - [mean_arrival [dict get $tap_sinks [$tap getName]]]}]
+  set count [expr {int(floor($early / $step))}]
+  if {$count <= 0} {
+    puts [format "clock_eco: %s left (%.1f ps against the register taps)" [$tap getName] [expr {-$early}]]
+    continue
+  }
+  lassign [lmap value [$tap getLocation] { ord::dbu_to_microns $value }] x y
+  set loads [list [sta::find_pin "[$tap getName]/A"]]
+  for {set n 0} {$n < $count} {incr n} {
+    set inst [insert_buffer -buffer_cell $delay_cell -load_pins $loads -buffer_name clock_eco_$index \
+      -net_name clock_eco_net_$index -location [list $x [expr {$y - 1.08}]]]
+    set inst [$block findInst [get_full_name $inst]]
+    lappend added $inst
+    set loads [list [sta::find_pin "[$inst getName]/A"]]
+    incr index
+  }
+  puts [format "clock_eco: %s %.1f ps early, %d delay buffers ahead of it" [$tap getName] $early $count]
+}
+
+puts "clock_eco: [llength $added] delay buffers added"
+
+# Legalize only the new buffers, then drop the wires of each net on them, and route those nets
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set rerouted 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "clock_eco: wires of $rerouted nets dropped"
+global_route -end_incremental -congestion_report_file $report_dir/7_clock.congestion.rpt
+
+# Detailed routing of only the changed nets on the routed database stopped in its first pass: some 9,800 nets
+# read as broken ('pin not visited'), and the router crashed (tenth pass). So every wire is dropped and the whole
+# block is routed again on the global routing's guides, which are those of the detailed route stage but for the
+# changed nets.
+if {[llength $added]} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "clock_eco: wires of all $dropped routed nets dropped"
+  detailed_route -output_drc $report_dir/7_clock.drc.rpt -droute_end_iter $::env(DRT_END_ITER) -or_seed 1 -verbose 1 \
+    -drc_report_iter_step 1
+  set violations [detailed_route_num_drvs]
+  check_antennas -report_file $report_dir/7_clock.antennas.txt
+  puts "clock_eco: $violations violations after detailed routing"
+  if {$violations} {
+    error "clock_eco: $violations routing violations left"
+  }
+}
+
+# Save the routed database before extraction: a database written after extraction lost some of the router's
+# wires (flow/common/vt_eco.tcl), and the first run of this stage, saved after it, read hold at -3.7 ps in its
+# own session and at -19.8 ps in the next stage's
+save_stage 7_clock
+
+# Measure again on the new route's extraction
+extract 7_clock
+foreach tap $taps {
+  dict set tap_sinks [$tap getName] [sinks $tap]
+}
+report_taps after
+report_stage_corners 7_clock extracted
