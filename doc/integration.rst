@@ -492,8 +492,8 @@ ignored, so the long wires to the lanes' scan pins stay quiet in functional
 use. Sign-off times two modes, functional and shift, and no separate
 capture mode.
 
-In the fourth full pass each lane chain held 1,923 or 1,924 flip-flops (run
-record "Fourth full pass"). The project's scan shift simulation traces every
+In the tenth full pass each lane chain held 1,923 or 1,924 flip-flops (run
+record "Tenth full pass"). The project's scan shift simulation traces every
 chain of the final netlists, shifts a random pattern through all twenty at
 once with the settings above, and reports each chain's length and whether
 it inverts. These figures are listed at the end.
@@ -518,11 +518,13 @@ itself, and you should treat them as estimates.
 Figures from the final sign-off run
 -----------------------------------
 
-The figures below come from the cluster's sign-off run on its routed
-layout. The cluster of the 5:3 outline has not been routed to its end yet
-(run record "Fifth full pass"), so none is measured on this outline. The
-fourth full pass measured 279.05 mW under the virus on its 1.454 outline,
-443 mA on each rail at 0.63 V.
+The figures below come from the tenth full pass (run record "Tenth full
+pass"): the cluster's whole sign-off run on its routed layout, which is not
+signed off (clock slew, hold by 1.0 ps at FF, two slew pins and the size
+bar are open; see the README), the lane's whole run, which is, the
+project's IR margin script on both, and the scan shift simulation of the
+final netlists. The rail current is the power at the virus over the supply
+of the slow corner, 0.63 V.
 
 .. list-table:: Figures from the final sign-off run
    :header-rows: 1
@@ -530,22 +532,32 @@ fourth full pass measured 279.05 mW under the virus on its 1.454 outline,
 
    * - Figure
      - Value
-   * - Power of the cluster at the power virus, SS
-     - not measured on this outline
+   * - Power of the cluster at the power virus, SS (over the virus window)
+     - 281.0 mW, of which 265.2 mW in the lanes (57.99 mW each) and the
+       SRAMs
    * - VDD current at the power-virus power
-     - not measured on this outline
+     - 446 mA
    * - VSS current at the power-virus power
-     - not measured on this outline
+     - 446 mA
+   * - Static drop per rail at the virus power, the cluster's own grid
+     - VDD 1.836%, VSS 1.833% (11.6 mV), at ``u_vsu.u_stage_high.u_mem``
    * - Static drop per rail at 1.25 times the power-virus power, lanes and
        top added
-     - not measured on this outline
+     - VDD 2.702%, VSS 2.671% (worst points added); the maps' worst point
+       2.42% and 2.45% at ``u_lane_0/clock_bank_499``
    * - ``core_clk`` insertion in the timing views (``min_clock_tree_path``
        and ``max_clock_tree_path`` at SS, TT and FF)
-     - not measured on this outline
+     - SS 498.5 and 638.1 ps; TT 380.2 and 264.1 ps; FF 312.4 and 224.3 ps
+       (as the views state them: at TT and FF the maximum lies below the
+       minimum, which was not traced)
    * - ``ring_clk`` insertion in the timing views, at SS, TT and FF
-     - not measured on this outline
+     - SS 58.5 and 67.9 ps; TT 44.9 and 52.3 ps; FF 37.2 and 43.8 ps
    * - Mean clock arrival at the registers, ``core_clk`` and ``ring_clk``,
        at SS, TT and FF
-     - not measured on this outline
+     - ``core_clk`` 551.4, 420.9 and 347.0 ps; ``ring_clk`` 82.2, 59.7 and
+       47.9 ps
    * - Length and inversion of each of the 20 scan chains
-     - not measured on this outline
+     - Chains 0 to 15 (lanes): 1,923 flip-flops and inverting for chains
+       0, 4, 8 and 12, 1,924 and not inverting for the rest; chain 16: 3,581,
+       inverting; chains 17 and 18: 3,582, not inverting; chain 19
+       (``ring_clk``): 126, not inverting. All 20 flush.

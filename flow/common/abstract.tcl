@@ -41,9 +41,31 @@ if {$corner eq "SS"} {
   set channel [open $abstract_dir/$design.lef]
   set lines [split [read $channel] "\n"]
   close $channel
+  # A supply net with no pin in the database gets no PIN in the LEF: the writer makes one of the grid's straps,
+  # but the cluster takes its rails only from bumps on its M9 straps and has no supply pin (doc/integration.rst,
+  # Power and bumps); the hand-off check compares the LEF's pins with the database's
+  set block [ord::get_db_block]
+  set dropped_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && ![llength [$net getBTerms]]} {
+      lappend dropped_pins [$net getName]
+    }
+  }
   set in_obstruction 0
+  set in_dropped_pin ""
   set channel [open $abstract_dir/$design.lef w]
   foreach line $lines {
+    if {$in_dropped_pin ne ""} {
+      if {[regexp "^\\s*END\\s+$in_dropped_pin\\s*\$" $line]} {
+        set in_dropped_pin ""
+      }
+      continue
+    }
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin_name] && $pin_name in $dropped_pins} {
+      set in_dropped_pin $pin_name
+      puts "abstract: supply pin $pin_name left out, since the database has none"
+      continue
+    }
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {

@@ -10,87 +10,82 @@ and placed four times in `vpu_cluster`). The specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed cluster of the ninth full pass, 507 x 303 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
+![Routed cluster of the tenth full pass, 507 x 303 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
 
 ## Status
 
-**Neither level gives SIGNOFF PASS on the committed RTL, and release 1.0 is not made.** In this ninth full
-pass the cluster was routed again on the 5:3 outline: with every clock net at the default rule its detailed
-route ends with 0 violations in 33 minutes (the fifth pass: 3 h 58 min, 7 left). Its second whole
-`signoff run` passes 25 checks, DRC, LVS, routing, clocks and IR drop among them (VDD 1.837%, VSS 1.835%
-against 2%), with setup +4.5 ps; what fails is hold by 0.1 ps at FF on two endpoints, one scan-out port
-buffer's slew (329.4 ps against 320 ps), the size bar (45,436 logic cells against 45,000), and `levels`. The
-IR margin script passes on both rails (2.70% and 2.67% against 3% at 1.25 times the virus power). The lane's
-whole run on this pass's RTL failed only `gatesim`: the new AXI enables let `axi_arvalid` start at 1 before
-the first clock edge from a random start. The RTL is fixed (commit cf7d4c5; the lane's `gatesim` passes 24 of
-24 on it), but the routed cluster predates the fix, so the cluster is to be built again and both whole runs
-repeated (run record "Ninth full pass", [runs/ninth_full_pass.rst](runs/ninth_full_pass.rst)).
+**The lane is signed off; the cluster is not, and release 1.0 is not made.** In this tenth full pass the
+lane's whole `signoff run` gives SIGNOFF PASS on the committed RTL (28 checks), and so does its `--release`
+run (29). The cluster, built again from synthesis on the committed RTL (cf7d4c5) with a clock tap ECO after
+detailed routing, gives SIGNOFF FAIL in its whole run: 25 checks pass, DRC, LVS, routing, IR drop (VDD 1.836%,
+VSS 1.833% against 2%), setup (+7.1 ps), power, crossings and the gate-level runs among them; `clocks` fails
+on the clock slew (79.6 ps against 60 ps at TT on 20 of 10,881 clock pins, one leaf net that the ECO's second
+detailed route detoured), and three items stay open: hold -1.0 ps at FF on 2 endpoints, two long nets on M2
+over the 320 ps slew limit, and the size bar (45,755 logic cells against 45,000). `make signoff` from a
+clean checkout was not run: both levels were built in place from content-keyed stages (run record "Tenth
+full pass", [runs/tenth_full_pass.rst](runs/tenth_full_pass.rst)).
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | 3c8a320, fifth full pass, sign-off `goals` |
-| Lane utilization | 53% on the final routed lane | 52.71% (cells 10,597.7 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, seventh full pass |
-| Lane, whole sign-off run | SIGNOFF PASS | ninth pass, on 825dc88's RTL: **SIGNOFF FAIL**, 27 checks pass, `gatesim` 0 of 24 (the cluster's AXI enables start at 1 before the first clock edge); on cf7d4c5's RTL `gatesim` passes 24 of 24 (`--only gatesim`), the whole run not repeated. Seventh and eighth passes: SIGNOFF PASS, 28 checks, same layout | ninth full pass, `signoff run signoff/vpu_lane.toml --record -j 4`; eighth full pass on 9024506 |
-| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +15.1 ps, hold +11.5 ps | ninth full pass, lane's whole run (same layout as the seventh and eighth) |
-| Lane static IR drop | 0.4% per rail (the lane's share) | 0.325% VDD (2.05 mV), 0.304% VSS (1.92 mV) at the west bank's clock buffer | ninth full pass, same run |
-| Lane power under the virus, SS | (for IR) | 57.99 mW (internal 35.81, switching 10.48, leakage 1.70, banks 31.91) | seventh full pass, same run |
-| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: own tree, latency 245.9 ps at SS (mean; sixth pass, stock tree: 293.8 ps), skew 46.6 ps (over 40, open), clock slew 55.6 ps at TT | seventh full pass, same run |
-| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 14.371 against 9.803 mW (1.47 x), PASS; top's own cells on the routed cluster 10.482 against 11.238 mW on whole runs, FAIL, and 16.531 mW over the virus window (open) | own script `make power-compare`, fifth full pass |
-| Lane routing, DRC, LVS, electrical, clocks, mutants | pass | pass | seventh full pass, same run |
-| Lane detailed route | 0 violations | 0, 28 min on 10 threads, peak 13.0 GB (sixth pass: 1 h 28 min, 26.8 GB) | seventh full pass |
-| Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | e374399, floorplan check `make ci-cluster-floorplan` |
-| Cluster global route | no overflow, setup near 0 | no overflow (12.34%); setup -3.7 ps (TNS -5.7 ps), hold -16.2 ps at FF on three `cmd_valid` paths. Eighth pass: -56.7 ps at `axi_bready` behind the core reset synchronizer and on the first hold repair's delay cells | 825dc88 (flow dc9148a), ninth full pass |
-| Cluster staging SRAM pin access | no DRT-0073 | none in the detailed route | 825dc88, ninth full pass, cluster route (and fifth pass) |
-| Cluster detailed route | 0 violations | **0** after 6 iterations, 33 min on 13 threads, peak 12.6 GB; 0 antenna violations (fifth pass: 7 left on the clock trunk's double-width rule after 3 h 58 min) | 825dc88, ninth full pass |
-| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup +10.2 ps (92 SLVT swaps, 10 ps margin), hold -0.5 ps at FF (one RVT swap for hold); first final stage +2.6 ps and -4.1 ps | fa857c2, ninth full pass, final stage |
-| Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass (DRC, LVS, routing, clocks, IR, power, crossings, equivalence, RTL, gate-level runs, mutants among them); `slack` (hold -0.1 ps) and `levels` (the lane's failed run) fail; `size` and `electrical` open | fa857c2 (RTL 825dc88), ninth full pass, second `signoff run signoff/vpu_cluster.toml --record -j 10` |
-| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+4.5 ps** at func SS; hold -0.1 ps at FF on 2 endpoints (0.27 ps in all: `u_vsu.s_write_ptr[1]` scan input, `u_vlu.g_rb[1].beat[121]`), open. First run: -3.1 ps and -3.7 ps | same run |
-| Cluster electrical, sign-off | no slew, capacitance or fanout violation | one pin over 320 ps: the `scan_out[12]` port buffer at 329.4 ps (SS), driven along the strip above the lanes (open); capacitance passes (fifth pass: 25 pins, up to 1.45 ns) | same run |
-| Cluster DRC and LVS, sign-off | clean | `drc` and `lvs` pass (the fifth pass's `drc` had not ended in 100 minutes) | same run |
-| Cluster static IR drop | 2.0% per rail (the top's share) | VDD 1.837%, VSS 1.835% (11.6 mV at `u_vsu.u_stage_high.u_mem`); fifth pass VDD 2.82%. Sign-off counts each SRAM at its Liberty power plus the specification's figure, so the figure errs high | same run |
-| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.702%, VSS 2.673% (worst points added), PASS; the maps' worst point 2.42% and 2.45% at `u_lane_0/clock_bank_499` ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, ninth full pass, on the two whole runs above |
-| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | setup -12.1 ps at func SS (TNS -426.7 ps) on registers behind `axi_wready`; hold -0.1 ps at FF; each lane's reset and count-clear pin at least 86.5 ps of setup and 98.2 ps of hold slack (open) | own script `make flat-timing`, ninth full pass, on the first final stage's sign-off views |
-| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 702.5 ps; 131.5 ps; lane pins 347.1 to 353.6 ps, 6.5 ps apart (passes); lane pin to registers 303 ps and skew inside a lane 79.1 ps (derated; the lane's own sign-off reads 245.9 ps and 46.6 ps); open. Fifth pass: 775.8 ps, 160.8 ps, 381.9 to 402.6 ps | own script `make clock-insertion`, ninth full pass, same views |
-| SLVT share | at most 32% | lane 16.06%, cluster 9.49% | own script `make slvt`, fifth full pass |
-| Scan shift | every chain flushes | lane 4 chains flush (sixth full pass); cluster 20 chains flush (fifth full pass) | own scripts `make scan-lane`, `make scan-cluster` |
-| 128-element VMAC | 16 cycles | 16 cycles | 019eded, `+test=sustained`; sign-off bench, fifth full pass |
-| Load stream | 128 bits per cycle | 128 | 019eded, `+test=sustained` |
-| Store stream | 128 bits per cycle | 128 | 019eded, `+test=sustained` |
-| MAC-to-MAC chaining | at most 9 cycles | 8 as `va`, 6 as `vd` | 019eded, `+test=chain` |
+| Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | tenth full pass, lane's whole run, `goals` |
+| Lane utilization | 53% on the final routed lane | 52.71% (cells 10,597.7 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, tenth full pass |
+| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release`: SIGNOFF PASS, 29 checks | 14346da's flow (lane stages of f02dd39, byte for byte the seventh pass's layout), tenth full pass, `signoff run signoff/vpu_lane.toml --record -j 4` and `--release` |
+| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +15.1 ps, hold +11.5 ps | same run |
+| Lane static IR drop | 0.4% per rail (the lane's share) | 0.325% VDD (2.05 mV), 0.304% VSS (1.92 mV) at the west bank's clock buffer | same run |
+| Lane power under the virus, SS | (for IR) | 57.99 mW (internal 35.81, switching 10.48, leakage 1.70, banks 31.91) | same run |
+| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 245.9 ps at SS, skew 46.6 ps (over 40, open), clock slew 55.6 ps | same run |
+| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 15.103 against 10.603 mW (1.42 x), PASS; top's own cells on the routed cluster 10.308 against 11.008 mW on whole runs, FAIL, and 15.757 mW over the virus window (open) | own script `power_compare.py` per level (`make power-compare` runs both), tenth full pass, final databases |
+| Lane routing, DRC, LVS, electrical, mutants | pass | pass | tenth full pass, lane's whole run |
+| Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | tenth full pass, cluster's whole run, `goals` |
+| Cluster global route | no overflow, setup near 0 | no overflow (12.26%); setup +8.8 ps, hold +12.3 ps at FF (ninth pass -3.7 and -16.2 ps) | f02dd39, tenth full pass |
+| Cluster detailed route | 0 violations | 0 after the first route (21 min 33 s, 10 threads) and after the clock tap ECO's route (17 min 59 s, 12 threads, peak 15.4 GB); 0 antenna violations; no DRT-0073 | 14346da, tenth full pass |
+| Cluster clock taps after routing | gated and ungated top registers together | the west column's gated registers 41.6 ps ahead of the register taps on extraction (setup -38.2 ps, hold -20.6 ps on 418 endpoints); after one delay buffer: top sinks 429.9 to 534.2 ps, setup -4.4 ps, hold -6.9 ps before the threshold-voltage ECO | 14346da, tenth full pass, clock tap ECO stage |
+| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup +7.1 ps, hold -1.0 ps at FF (76 threshold-voltage swaps) | 14346da, tenth full pass, final stage |
+| Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass (DRC, LVS, routing, grid, IR, power, crossings, equivalence, RTL, gate-level runs 24 of 24, mutants, levels among them); `clocks` fails (clock slew); `size`, `slack` and `electrical` open | 14346da, tenth full pass, `signoff run signoff/vpu_cluster.toml --record -j 10` |
+| Cluster, `--release` run | nothing open | SIGNOFF FAIL: 26 checks pass; `size`, `slack`, `clocks` and `electrical` fail under the release bars | 14346da, tenth full pass, `signoff run signoff/vpu_cluster.toml --release -j 5` |
+| Hand-off views | every view built, the folder's own check passes | both GDS, LEFs, Liberty at SS/TT/FF, netlists, SPEF, SDC and IR maps in `build/handoff`; `check_handoff.py`: PASS, 4,159 checks | `make build/handoff_work/views`, tenth full pass, on the final databases |
+| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+7.1 ps** at func SS; hold -1.0 ps at FF on 2 endpoints (`u_vlu.range_in_stride[19]`, the odd staging SRAM's `wd_in[74]`), open | same run |
+| Cluster clocks, sign-off | slew 60 ps, port skew | clock slew 79.6 ps at TT on 20 pins of one leaf (fail); port skew 30.9 ps, latency 551.4 ps at SS, skew 118.8 ps (ninth pass: slew 55.3 ps) | same run |
+| Cluster electrical, sign-off | no slew, capacitance or fanout violation | two pins over 320 ps at the end of long nets routed on M2: the `axi_wdata[4]` port buffer 380.4 ps and `place10560` 338.4 ps at SS (open); capacitance passes | same run |
+| Cluster DRC and LVS, sign-off | clean | `drc` and `lvs` pass | same run |
+| Cluster static IR drop | 2.0% per rail (the top's share) | VDD 1.836%, VSS 1.833% (11.6 mV at `u_vsu.u_stage_high.u_mem`). Sign-off counts each SRAM at its Liberty power plus the specification's figure, so the figure errs high | same run |
+| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.702%, VSS 2.671%, PASS; the maps' worst point 2.42% and 2.45% at `u_lane_0/clock_bank_499` ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, tenth full pass, on both whole runs |
+| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | setup **+7.1 ps** at func SS (ninth pass -12.1 ps), hold -1.0 ps at FF in func and shift (the two sign-off endpoints); each lane's reset and count-clear pin at least 155.6 ps of setup and 85.7 ps of hold slack; tool warning 1010 counts as a problem (open) | own script `make flat-timing`, tenth full pass, on both whole runs' views |
+| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 681.3 ps; 122.4 ps; lane pins up to 345.5 ps, 12.0 ps apart (passes); lane pin to registers 303 ps and skew inside a lane 79.1 ps (derated; the lane's own sign-off reads 245.9 ps and 46.6 ps); open. Ninth pass: 702.5 ps, 131.5 ps, 347.1 to 353.6 ps | own script `make clock-insertion`, tenth full pass, same views |
+| SLVT share | at most 32% | lane 16.27%, cluster 5.68% | own script `make slvt`, tenth full pass |
+| Scan shift | every chain flushes | lane: 4 chains flush; cluster: 20 chains flush (16 lane chains of 1,923 or 1,924 flip-flops, 3 top chains of 3,581 or 3,582, 1 ring chain of 126) | own scripts `make scan-lane`, `make scan-cluster`, tenth full pass |
+| 128-element VMAC | 16 cycles | 16 cycles | sign-off bench, tenth full pass |
+| Load stream | 128 bits per cycle | 128 | sign-off bench, tenth full pass |
+| Store stream | 128 bits per cycle | 128 | sign-off bench, tenth full pass |
+| MAC-to-MAC chaining | at most 9 cycles | 8 as `va`, 6 as `vd` | sign-off bench, tenth full pass |
 | Power virus bank duty | 100% read and write, every bank | 100% on all 16 banks | 019eded, `+test=virus` |
-| Coverage, lines and branches | at least 90% | cluster 99.8% and 99.4%, lane 99.8% and 99.1% | 019eded, CI |
-| Lane cells | about 28,000 | 73,022 synthesized | fifth full pass |
-| Top's own cells | about 15,000 | 50,339 synthesized, 45,436 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 64,814 placed | ninth full pass |
+| Coverage, lines and branches | at least 90% | cluster 99.8% and 99.4%, lane 99.8% and 99.1% | tenth full pass, both whole runs |
+| Lane cells | about 28,000 | 73,022 synthesized | tenth full pass, lane's `size` |
+| Top's own cells | about 15,000 | 50,712 synthesized, 45,755 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 64,610 placed | tenth full pass, cluster's `size` |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; this pass is in
+[runs/tenth_full_pass.rst](runs/tenth_full_pass.rst), the ninth in
 [runs/ninth_full_pass.rst](runs/ninth_full_pass.rst), the eighth in
 [runs/eighth_full_pass.rst](runs/eighth_full_pass.rst), the seventh in
-[runs/seventh_full_pass.rst](runs/seventh_full_pass.rst), the sixth in
-[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst), the fifth in
+[runs/seventh_full_pass.rst](runs/seventh_full_pass.rst), the fifth in
 [runs/fifth_full_pass.rst](runs/fifth_full_pass.rst) and
-[runs/fifth_pass_cluster.rst](runs/fifth_pass_cluster.rst), the fourth in
-[runs/fourth_full_pass.rst](runs/fourth_full_pass.rst).
+[runs/fifth_pass_cluster.rst](runs/fifth_pass_cluster.rst).
 
 ## Closed and open
 
 Closed at this stage:
 
-- The outlines: the lane at 53% (utilization script on the routed lane) and the cluster at 5:3 with every
-  SRAM upright, both within the specification's goals; the customer's question on the cluster's shape is
-  answered by this outline.
-- The floorplan check holds the outline goals, the SRAM orientations, the staging SRAMs' place and the lane
-  row, in CI, and rejects the fourth pass's 1.454 outline.
-- The lane's layout: SIGNOFF PASS in one whole run in the seventh and eighth passes, IR drop included, with
-  its own clock tree at 245.9 ps of latency; its ninth-pass run on the new cluster RTL failed only `gatesim`,
-  which passes on the fixed RTL.
-- The cluster's layout on the 5:3 outline (ninth pass): detailed route with 0 violations and no pin access
-  failure at the staging SRAMs; sign-off's DRC, LVS, routing, grid, clocks (slew and port skew), IR drop
-  (1.84% on each rail against 2%), power, placement, crossings, equivalence, RTL match, gate-level runs and
-  mutants pass; setup +4.5 ps.
+- The lane: SIGNOFF PASS in one whole run and in a `--release` run on the committed RTL, with IR drop, its own
+  clock tree and 53% utilization; its layout is byte for byte that of the seventh pass.
+- The outlines: the lane at 53% and the cluster at 5:3 with every SRAM upright, both within the
+  specification's goals; the floorplan check holds them in CI and rejects the fourth pass's 1.454 outline.
+- The cluster on the committed RTL: detailed route with 0 violations and no pin access failure at the staging
+  SRAMs; sign-off's DRC, LVS, routing, grid, IR drop (1.84% on each rail against 2%), power, placement,
+  crossings, equivalence, RTL match, gate-level runs, mutants and `levels` pass; setup +7.1 ps.
+- The top's clock taps measured on the routed extraction and brought together by a scripted ECO stage.
 - IR margin at 1.25 times the virus power, lane and top added: 2.70% and 2.67% against 3%; both rails'
   maps are committed.
-- The lanes' reset and count-clear inputs, each with its own driver, pass flat timing with at least 86.5 ps;
-  both levels' scan chains flush; the SLVT share is 16.06% (lane) and 9.49% (cluster, fifth pass) against 32%.
+- Both levels' scan chains flush; the SLVT share is 16.27% (lane) and 5.68% (cluster) against 32%.
 - Every testbench run passes on the RTL, and sign-off's `lock`, `design`, `bench` and `coverage` pass at both
   levels, in CI. The memory ordering is model-checked (`make model`), and each review finding has its
   covering run ([doc/design_review.rst](doc/design_review.rst)).
@@ -100,25 +95,30 @@ Closed at this stage:
 
 Open (each with its best figure above and its cause in `signoff/pending` or the run record):
 
-- The routed cluster predates the RTL fix of cf7d4c5 (an AND at each AXI port group's enable), so the cluster
-  is to be built again on it and both whole runs repeated before any sign-off.
-- Cluster hold -0.1 ps at FF on two endpoints and one slew pin (`scan_out[12]`, 329.4 ps): each needs a cell
-  and a new route of a few nets, and the route ECO stage (`7_eco`) stays outside the chain.
-- Size: the synthesized top has 45,436 logic cells against sign-off's 45,000 (1.5 times the locked 30,000); with
-  `NUM_MAC` = 2 the lane is 2.6 times and the top 3.4 times the requirements' estimates. Nothing was padded or
-  cut, and the locked cell limits are twice the estimates (`signoff/pending`).
-- Flat timing: setup -12.1 ps at func SS on the registers behind `axi_wready`, whose port buffer and fanout
-  buffer are BUFx2 with 117 to 133 ps edges; sign-off, which times the lanes by their abstract, reads +4.5 ps.
-- The clock insertion target: port to registers 702.5 ps against 595 ps, skew 131.5 ps against 100 ps, the
-  lane pins at 347 to 354 ps against the re-derived 315 ps, and the lane's own skew 46.6 ps against 40 ps.
-- The power comparison of the top's own cells (fifth pass: 10.482 against 11.238 mW on whole runs, 16.531 mW
-  over the virus window) was not run again in this pass.
-- `make signoff` from a clean checkout, the hand-off views and release 1.0 were not run. With the cluster's
-  detailed route now at 33 minutes, a clean rebuild of both levels (about 2 h 30 min) with both whole runs
-  (the lane's about 30 min, the cluster's about 1 h 15 min) fits a session.
+- Cluster clock slew 79.6 ps against 60 ps on one leaf net that the clock tap ECO's second detailed route
+  detoured to 110 um; the ECO routes the whole block again, and its clock wires were not compared with the
+  first route's.
+- Cluster hold -1.0 ps at FF on two endpoints, gated registers of the west column into the register tree:
+  the ECO adds only whole delay buffers (24.9 ps), and a second one broke the AXI read data inputs' hold.
+- Cluster slew: two long east-west nets that global routing put on M2, the kit's most resistive horizontal
+  layer (380.4 and 338.4 ps against 320 ps); a wire length limit in the repairs at global routing is not yet
+  tried.
+- Size: the synthesized top has 45,755 logic cells against sign-off's 45,000 (1.5 times the locked 30,000);
+  with `NUM_MAC` = 2 the lane is 2.6 times and the top 3.4 times (50,712 cells) the requirements' estimates. Nothing was
+  padded or cut, and the locked cell limits are twice the estimates (`signoff/pending`).
+- Flat timing: hold -1.0 ps at FF on the two sign-off endpoints (setup +7.1 ps at func SS now passes); the
+  clock insertion targets: port to registers 681.3 ps against 595 ps, skew 122.4 ps against 100 ps, the lane
+  pins at up to 345.5 ps against the re-derived 315 ps, and the lane's own skew 46.6 ps against 40 ps.
+- The power comparison of the top's own cells: the virus draws less than the sustained workload as whole-run
+  averages (10.308 against 11.008 mW), more over the virus window (15.757 mW).
+- `make signoff` from a clean checkout and release 1.0: not run. Both levels were built in place, each stage
+  keyed by the content of its inputs; the lane's threshold-voltage and final stages' keys changed with this
+  pass's flow edits (the routed stage's name) and were not run again, so a clean build runs them once more.
+  The hand-off views were built from these final databases (`make handoff`), and the folder's own check
+  passes (4,159 checks) once the cluster's LEF leaves out the supply pins that the abstract writer made of the
+  grid's straps (the first check failed on them).
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in dry runs on cf7d4c5 and on 7abba56 (clean clones with an empty HOME), about 14
-  minutes each.
+- CI (`.ci/run`) passed in a dry run on 14346da (a clean clone with an empty HOME), in about 17 minutes.
 
 ## Using the repository
 
@@ -136,7 +136,7 @@ The test command is `make ci` (CI runs it through `.ci/run`).
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at the lane and then the cluster, every own script, and the results table `build/signoff/results.rst` (hours) |
 | `make model` | The Murphi models of the memory ordering (outside CI) |
 | `make xprop` | The four-state reset check in Icarus |
-| `make lane-gds`, `make lane-abstract`, `make cluster-gds` | Each level through synthesis, floorplan, placement, clock tree, global and detailed routing, fill and GDS; the lane's abstract from its routed layout |
+| `make lane-gds`, `make lane-abstract`, `make cluster-gds` | Each level through synthesis, floorplan, placement, clock tree, global and detailed routing (the cluster then through its clock tap ECO, `make cluster-clock-eco`), threshold-voltage ECO, fill and GDS; the lane's abstract from its routed layout |
 | `make scan-lane`, `make scan-cluster`, `make flat-timing`, `make clock-insertion`, `make utilization`, `make slvt`, `make power-compare`, `make ir-margin` | The project's own scripts on the final layouts and sign-off's views |
 | `make lane-picture`, `make cluster-picture` | The layout pictures |
 | `make ir-maps` | Both rails' static IR maps of the cluster with each lane's own drop added, at 1.25 times the virus power, from both levels' sign-off runs, into `runs/` |
