@@ -118,7 +118,7 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   passes (4,159 checks) once the cluster's LEF leaves out the supply pins that the abstract writer made of the
   grid's straps (the first check failed on them).
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in a dry run on 14346da (a clean clone with an empty HOME), in about 17 minutes.
+- CI (`.ci/run`) passed in dry runs on 14346da and 20b1faf (clean clones with an empty HOME), in 17 and 19 minutes.
 
 ## Using the repository
 
