@@ -5,6 +5,7 @@ PYTHON ?= python3
 THREADS ?= 8
 export THREADS
 
+.PHONY: signoff-lane-run signoff-cluster-build
 .PHONY: all ci unit cases bench-lane bench-cluster early-lane early-cluster check-selftest xprop model signoff clean \
 	ci-cluster-floorplan cluster-floorplan-check \
 	utilization slvt util-selftest scan-lane scan-cluster scan-selftest power-compare ir-margin power-selftest \
@@ -255,24 +256,33 @@ flat-selftest: flat-views
 	$(flat_views) FLAT_CLOCKS=ideal FLAT_SELFTEST=all $(flat_sta) signoff/scripts/flat_timing.tcl
 	$(flat_views) FLAT_SELFTEST=all $(flat_sta) signoff/scripts/clock_insertion.tcl
 
-# Rebuild both levels to GDS, run sign-off on the lane and then the cluster, then the project's own scripts,
-# and write the results table. A failing step does not stop the others; the target fails at the end.
-# SIGNOFF_JOBS pins the cores of each sign-off run, SIGNOFF_RECORD=--record writes its figures to runs/signoff.csv.
+# Rebuild both levels to GDS, run sign-off on the lane while the cluster is built on its abstract, then on the
+# cluster, then the project's own scripts, and write the results table. A failing step does not stop the
+# others; the target fails at the end. SIGNOFF_JOBS pins the cores of each sign-off run (SIGNOFF_LANE_JOBS the
+# lane's, which shares the machine with the cluster's build), SIGNOFF_RECORD=--record writes its figures to
+# runs/signoff.csv.
 OWN_CHECKS = xprop scan-lane scan-cluster flat-timing clock-insertion utilization slvt power-compare ir-margin
 SIGNOFF_JOBS ?= 10
+SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) lane-gds lane-abstract
-	$(MAKE) cluster-gds bumps-check
 	@mkdir -p build/own
 	@rm -f build/own/*.status
-	-signoff run signoff/vpu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	$(MAKE) -j 2 signoff-lane-run signoff-cluster-build
 	-signoff run signoff/vpu_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1; echo $$? > build/own/$$check.status; \
 	done
 	$(PYTHON) signoff/scripts/results.py
+
+# The two halves of make signoff that run side by side
+signoff-lane-run:
+	-signoff run signoff/vpu_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_RECORD)
+
+signoff-cluster-build:
+	$(MAKE) cluster-gds bumps-check
 
 # The cluster's sign-off reads the bump feed points from a committed copy of what its floorplan wrote
 BUMPS_FILE ?= signoff/vpu_cluster.bumps.toml

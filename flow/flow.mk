@@ -29,6 +29,9 @@ endef
 
 flow_common = flow/common/platform.tcl flow/common/open.tcl
 
+# A level's own estimate calibration, where it has one (flow/common/open.tcl reads it with the constraints)
+level_common = $(flow_common) $(wildcard flow/$(1)/wire_rc.tcl)
+
 # Stage rules of one level: $(1) short name, $(2) design
 define level_rules
 $(2)_rtl ?= $$(call design_files,designs/$(2).json)
@@ -44,7 +47,7 @@ build/$(2)/1_synth.v: build/$(2)/keys/synth
 	$$($(2)_env) RTL_FILES="$$($(2)_rtl)" $(YOSYS) -q -l build/$(2)/logs/1_synth.log -c flow/common/synth.tcl
 	@cat build/$(2)/reports/synth_cells.txt
 
-build/$(2)/keys/floorplan: build/$(2)/1_synth.v $(flow_common) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/pins.tcl \
+build/$(2)/keys/floorplan: build/$(2)/1_synth.v $$(call level_common,$(2)) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/pins.tcl \
 		flow/$(2)/setup.tcl flow/$(2)/synth.tcl flow/$(2)/floorplan.tcl flow/$(2)/grid.tcl $$(wildcard flow/$(2)/bumps.tcl) \
 		constraints/$(2).func.sdc \
 		$$($(2)_views) FORCE
@@ -54,7 +57,7 @@ build/$(2)/2_floorplan.odb: build/$(2)/keys/floorplan
 	@echo "flow: floorplan of $(2)"
 	$$($(2)_openroad) -log build/$(2)/logs/2_floorplan.log flow/common/floorplan.tcl
 
-build/$(2)/keys/gpl: build/$(2)/2_floorplan.odb $(flow_common) flow/common/gpl.tcl flow/common/scan.tcl \
+build/$(2)/keys/gpl: build/$(2)/2_floorplan.odb $$(call level_common,$(2)) flow/common/gpl.tcl flow/common/scan.tcl \
 		flow/$(2)/setup.tcl constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
@@ -62,7 +65,7 @@ build/$(2)/3_gpl.odb: build/$(2)/keys/gpl
 	@echo "flow: global placement of $(2)"
 	$$($(2)_openroad) -log build/$(2)/logs/3_gpl.log flow/common/gpl.tcl
 
-build/$(2)/keys/place: build/$(2)/3_gpl.odb $(flow_common) flow/common/place.tcl flow/$(2)/setup.tcl \
+build/$(2)/keys/place: build/$(2)/3_gpl.odb $$(call level_common,$(2)) flow/common/place.tcl flow/$(2)/setup.tcl \
 		constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
@@ -70,7 +73,7 @@ build/$(2)/4_place.odb: build/$(2)/keys/place
 	@echo "flow: repair and detailed placement of $(2)"
 	$$($(2)_openroad) -log build/$(2)/logs/4_place.log flow/common/place.tcl
 
-build/$(2)/keys/cts: build/$(2)/4_place.odb $(flow_common) flow/$(2)/clock.tcl flow/common/cts.tcl \
+build/$(2)/keys/cts: build/$(2)/4_place.odb $$(call level_common,$(2)) flow/$(2)/clock.tcl flow/common/cts.tcl \
 		flow/$(2)/setup.tcl constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
@@ -78,7 +81,7 @@ build/$(2)/5_cts.odb: build/$(2)/keys/cts
 	@echo "flow: clock tree of $(2)"
 	$$($(2)_openroad) -log build/$(2)/logs/5_cts.log flow/common/cts.tcl
 
-build/$(2)/keys/grt: build/$(2)/5_cts.odb $(flow_common) flow/common/grt.tcl flow/common/route_repairs.tcl flow/$(2)/setup.tcl \
+build/$(2)/keys/grt: build/$(2)/5_cts.odb $$(call level_common,$(2)) flow/common/grt.tcl flow/common/route_repairs.tcl flow/$(2)/setup.tcl \
 		constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
@@ -92,7 +95,7 @@ build/$(2)/keys/drt_end_iter: FORCE
 	@echo "$(DRT_END_ITER)" > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 
-build/$(2)/keys/drt: build/$(2)/6_grt.odb $(flow_common) flow/common/drt.tcl flow/$(2)/setup.tcl \
+build/$(2)/keys/drt: build/$(2)/6_grt.odb $$(call level_common,$(2)) flow/common/drt.tcl flow/$(2)/setup.tcl \
 		build/$(2)/keys/drt_end_iter FORCE
 	$$(update_key)
 
@@ -103,7 +106,7 @@ build/$(2)/7_route.odb: build/$(2)/keys/drt
 # Timing ECO on the routed database: repairs on extracted wires, then only the changed nets are routed again.
 # It stands outside the chain to the final stage: on the lane's clean route of the third full pass, its
 # detailed route counted 1.5 million violations at 60% of its first iteration, so it was stopped.
-build/$(2)/keys/eco: build/$(2)/7_route.odb $(flow_common) flow/common/route_eco.tcl flow/common/route_repairs.tcl \
+build/$(2)/keys/eco: build/$(2)/7_route.odb $$(call level_common,$(2)) flow/common/route_eco.tcl flow/common/route_repairs.tcl \
 		flow/$(2)/setup.tcl \
 		constraints/$(2).func.sdc build/$(2)/keys/drt_end_iter FORCE
 	$$(update_key)
@@ -115,7 +118,7 @@ build/$(2)/7_eco.odb: build/$(2)/keys/eco
 # Threshold-voltage ECO on the routed database: drivers of slow pins and cells on paths that miss setup take
 # the SLVT flavour of their cell, which has the same outline and pins, so nothing moves and nothing is routed
 # again; swaps that would break hold are taken back. The final stage applies the swaps to the routed database.
-build/$(2)/keys/vt: build/$(2)/$$($(2)_routed).odb $(flow_common) flow/common/vt_eco.tcl flow/$(2)/setup.tcl \
+build/$(2)/keys/vt: build/$(2)/$$($(2)_routed).odb $$(call level_common,$(2)) flow/common/vt_eco.tcl flow/$(2)/setup.tcl \
 		constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
@@ -123,7 +126,7 @@ build/$(2)/7_vt.swaps: build/$(2)/keys/vt
 	@echo "flow: threshold-voltage ECO of $(2)"
 	ROUTED_STAGE=$$($(2)_routed) $$($(2)_openroad) -log build/$(2)/logs/7_vt.log flow/common/vt_eco.tcl
 
-build/$(2)/keys/final: build/$(2)/$$($(2)_routed).odb build/$(2)/7_vt.swaps $(flow_common) flow/common/final.tcl \
+build/$(2)/keys/final: build/$(2)/$$($(2)_routed).odb build/$(2)/7_vt.swaps $$(call level_common,$(2)) flow/common/final.tcl \
 		flow/$(2)/setup.tcl constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
@@ -187,7 +190,7 @@ $(eval $(call level_rules,cluster,vpu_cluster))
 
 # Clock tap ECO of the routed cluster: delay buffers ahead of the taps whose sinks come early on the routed
 # wires' extraction, and the block routed again in detail on its global routing guides
-build/vpu_cluster/keys/clock_eco: build/vpu_cluster/7_route.odb $(flow_common) flow/vpu_cluster/clock_eco.tcl \
+build/vpu_cluster/keys/clock_eco: build/vpu_cluster/7_route.odb $(call level_common,vpu_cluster) flow/vpu_cluster/clock_eco.tcl \
 		flow/vpu_cluster/setup.tcl constraints/vpu_cluster.func.sdc build/vpu_cluster/keys/drt_end_iter \
 		$(vpu_cluster_views) FORCE
 	$(update_key)
@@ -210,7 +213,8 @@ else
 lane_abstract_inputs = build/vpu_lane/$(LANE_ABSTRACT_SOURCE).odb
 endif
 
-build/vpu_lane/keys/abstract: $(lane_abstract_inputs) flow/common/abstract.tcl constraints/vpu_lane.abstract.sdc FORCE
+build/vpu_lane/keys/abstract: $(lane_abstract_inputs) $(call level_common,vpu_lane) flow/common/abstract.tcl \
+		constraints/vpu_lane.abstract.sdc FORCE
 	$(update_key)
 
 build/vpu_lane/abstract/vpu_lane.lef: build/vpu_lane/keys/abstract

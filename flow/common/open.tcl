@@ -80,6 +80,12 @@ proc read_constraints {} {
   # Wire parasitics for estimates; the tree's wires are taken on M5
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+
+  # A level may set its estimates from its own extraction, in flow/<level>/wire_rc.tcl
+  set calibration $::flow_dir/$::design/wire_rc.tcl
+  if {[file exists $calibration]} {
+    source $calibration
+  }
 }
 
 # Cells the optimizer may not use, and the routing layers of this level
