@@ -387,9 +387,20 @@ The tree is balanced on placement parasitics, which make a long clock wire
 in the sparse band slower than extraction does; a tap that the tree stage
 took from the trunk some stages up came out early once routed (tenth full
 pass: the west column's gated registers 41.6 ps ahead of the register taps).
-After detailed routing a clock tap ECO measures each tap on the extraction
-and puts whole delay buffers ahead of a tap that comes early, never past the
-register taps, and the block is routed again in detail.
+That tap hangs on a 246 um wire on M4 and M5, which extraction gives
+19.3 ohm/um, as the estimate does, but 0.096 fF/um against the estimate's
+0.172 fF/um, since few wires run beside it. The kit's table is not the
+cause: a fit of every routed net's extracted capacitance and resistance to
+its wire length by layer (eleventh full pass, on the tenth pass's routed
+cluster) gives 0.175, 0.130, 0.191, 0.125 and 0.229 fF/um on M2 to M6
+against the table's 0.185, 0.154, 0.189, 0.172 and 0.176 fF/um, so no
+level sets estimates of its own (``flow/<level>/wire_rc.tcl``, which the
+flow reads where it exists).
+After detailed routing a clock tap ECO measures each tap on an extraction
+made in a session of its own and puts whole delay buffers ahead of a tap
+that comes early, never past the register taps; in the same stage the
+resizer repairs slew and capacitance and then hold at FF on the extracted
+wires, and only the changed nets are routed again in detail.
 A clock gate takes its clock ahead of its flip-flops, so no clock gate's
 enable may come from an input port through logic: the write buffer and
 output register of ``vsu`` (behind ``axi_wready``), the completion unit's

@@ -189,16 +189,18 @@ $(eval $(call level_rules,lane,vpu_lane))
 $(eval $(call level_rules,cluster,vpu_cluster))
 
 # Clock tap ECO of the routed cluster: delay buffers ahead of the taps whose sinks come early on the routed
-# wires' extraction, and the block routed again in detail on its global routing guides
+# wires' extraction, which a session of its own makes, and only the changed nets routed again
 build/vpu_cluster/keys/clock_eco: build/vpu_cluster/7_route.odb $(call level_common,vpu_cluster) flow/vpu_cluster/clock_eco.tcl \
-		flow/vpu_cluster/setup.tcl constraints/vpu_cluster.func.sdc build/vpu_cluster/keys/drt_end_iter \
-		$(vpu_cluster_views) FORCE
+		flow/vpu_cluster/extract.tcl flow/vpu_cluster/setup.tcl constraints/vpu_cluster.func.sdc \
+		build/vpu_cluster/keys/drt_end_iter $(vpu_cluster_views) FORCE
 	$(update_key)
 
 build/vpu_cluster/7_clock.odb: build/vpu_cluster/keys/clock_eco
+	@echo "flow: extraction of the routed vpu_cluster"
+	$(vpu_cluster_openroad) -log build/vpu_cluster/logs/7_clock_extract.log flow/vpu_cluster/extract.tcl
 	@echo "flow: clock tap ECO of vpu_cluster"
-	DRT_END_ITER=$(DRT_END_ITER) $(vpu_cluster_openroad) -log build/vpu_cluster/logs/7_clock.log \
-		flow/vpu_cluster/clock_eco.tcl
+	CLOCK_ECO_SPEF=build/vpu_cluster/7_route.spef DRT_END_ITER=$(DRT_END_ITER) $(vpu_cluster_openroad) \
+		-log build/vpu_cluster/logs/7_clock.log flow/vpu_cluster/clock_eco.tcl
 
 cluster-clock-eco: build/vpu_cluster/7_clock.odb
 

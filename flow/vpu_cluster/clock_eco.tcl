@@ -8,8 +8,14 @@
 # registers and SRAMs that they feed (hold -20.6 ps at FF on 418 endpoints, setup -38.2 ps at SS the other way,
 # run record 'Tenth full pass'). This stage measures each tap's sinks on the routed wires' extraction, puts delay
 # buffers ahead of each tap whose sinks come early, legalizes them, routes the nets that they touch globally,
-# and routes the block again in detail on its global routing guides.
+# and routes those nets in detail, leaving every other wire as it is.
 # A tap whose sinks come late is reported and left, since only a new trunk could take it earlier.
+#
+# The extraction comes from a session of its own (flow/vpu_cluster/extract.tcl, CLOCK_ECO_SPEF), because the
+# router must not see a database that has been extracted: in the tenth pass, this stage extracted the routed
+# database in its own session and then routed the changed nets in detail; the router read some 9,800 nets as
+# broken ('pin not visited') and crashed. On the same database with the extraction read from a file, the router
+# kept every other wire (666,494 um against 666,520 um before; run record 'Eleventh full pass').
 
 source $::env(FLOW_DIR)/common/open.tcl
 
@@ -28,12 +34,8 @@ proc extract {name} {
   }
 }
 define_process_corner -ext_model_index 0 X
-if {[info exists ::env(CLOCK_ECO_SPEF)]} {
-  foreach corner {SS FF} {
-    read_spef -corner $corner $::env(CLOCK_ECO_SPEF)
-  }
-} else {
-  extract 7_clock_before
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(CLOCK_ECO_SPEF)
 }
 report_stage_corners 7_clock_before extracted
 
@@ -144,6 +146,11 @@ if {[llength $delays] < 5} {
 set step [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
 puts [format "clock_eco: register taps' sinks at %.1f ps on average; a delay buffer takes %.1f ps at SS (median of %d)" \
   $top_target $step [llength $delays]]
+# Note each cell's master, to find what this stage adds or resizes
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 set added {}
 set index 0
@@ -169,10 +176,34 @@ foreach tap $taps {
 
 puts "clock_eco: [llength $added] delay buffers added"
 
-# Legalize only the new buffers, then drop the wires of each net on them, and route those nets
+# Repairs on the extracted wires, which global routing's estimate could not see. Slew and capacitance: in the
+# tenth pass two nets of some 130 um on M2 along the south edge read 380.4 and 338.4 ps at SS on sign-off's
+# extraction against 253.1 and 267.5 ps on the estimate. Then hold at FF with the kit's delay cells, each path
+# that it delays keeping eco_setup_margin of setup: after the threshold-voltage stage, u_vlu.range_in_stride[19]
+# still missed hold by 2.3 ps with no cell on its path that a slower flavour could slow (run record 'Eleventh
+# full pass').
+source $flow_dir/common/route_repairs.tcl
+prepare_insert_buffer
+set eco_setup_margin 10
+set eco_hold_margin 5
+repair_design -slew_margin 5 -cap_margin 5
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
+set_dont_use $delay_cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "clock_eco: [llength $changed] cells added or resized in all"
+
+# Legalize only the changed cells, then drop the wires of each net on them, and route those nets
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -183,7 +214,7 @@ foreach inst $held {
 }
 check_placement
 set rerouted 0
-foreach inst $added {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -197,21 +228,8 @@ foreach inst $added {
 puts "clock_eco: wires of $rerouted nets dropped"
 global_route -end_incremental -congestion_report_file $report_dir/7_clock.congestion.rpt
 
-# Detailed routing of only the changed nets on the routed database stopped in its first pass: some 9,800 nets
-# read as broken ('pin not visited'), and the router crashed (tenth pass). So every wire is dropped and the whole
-# block is routed again on the global routing's guides, which are those of the detailed route stage but for the
-# changed nets.
-if {[llength $added]} {
-  set dropped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr dropped
-    }
-  }
-  puts "clock_eco: wires of all $dropped routed nets dropped"
+# Route the changed nets in detail; the router keeps the wires of every other net
+if {[llength $changed]} {
   detailed_route -output_drc $report_dir/7_clock.drc.rpt -droute_end_iter $::env(DRT_END_ITER) -or_seed 1 -verbose 1 \
     -drc_report_iter_step 1
   set violations [detailed_route_num_drvs]
@@ -220,6 +238,11 @@ if {[llength $added]} {
   if {$violations} {
     error "clock_eco: $violations routing violations left"
   }
+} else {
+  # Nothing to change: the routed database goes on as it is, byte for byte
+  file copy -force $build_dir/7_route.odb $build_dir/7_clock.odb
+  puts "clock_eco: nothing to change; $build_dir/7_clock.odb is a copy of 7_route.odb"
+  exit
 }
 
 # Save the routed database before extraction: a database written after extraction lost some of the router's

@@ -72,8 +72,11 @@ set routing_layer_adjustments {M6 0.10 M7 0.10}
 set route_setup_margin 10
 set hold_margin 15
 # Sign-off found 49 pins over the 320 ps slew limit at SS after the fourth full pass's extraction, with a 10%
-# margin at global route: keep 20%, as the lane does
-set route_slew_margin 20
+# margin at global route, and two after the tenth pass's with 20%: the port buffer of axi_wdata[4] (380.4 ps on
+# extraction against 253.1 ps on global routing's estimate) and place10560 (338.4 against 267.5 ps), both at the
+# end of some 130 um of M2 along the south edge. Extraction read those edges up to 1.50 times the estimate, so the
+# repair aims at 320 / 1.5 ps: a margin of 35%
+set route_slew_margin 35
 
 # Repairs at global routing (flow/common/grt.tcl). In the third full pass, a leaf of the tree with 18 registers
 # over 80 um gave its far registers a 160 ps clock edge (-42.3 ps on the c_last_beat registers), the u_vsu
