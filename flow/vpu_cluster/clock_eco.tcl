@@ -184,6 +184,57 @@ puts "clock_eco: [llength $added] delay buffers added"
 # full pass').
 source $flow_dir/common/route_repairs.tcl
 prepare_insert_buffer
+
+# First the clock pins of registers that see a slower edge than 55 ps at SS on the extraction: sign-off's bar
+# is 60 ps at TT, and on these wires SS reads little more than TT (82.8 against 80.0 ps at the worst pin). The
+# tenth pass's first route left the leaf of u_vlu.u_staging.g_held[1] (a BUFx16f and 12 registers within
+# 23 x 5 um) with 99 um of wire, 66 um of it on M5 and 21 um on M6, at 80.0 ps at TT; its whole re-route did the
+# same to the leaf of g_held[0] (run records 'Tenth full pass' and 'Eleventh full pass'). The shared repair
+# (split_slow_clock_nets) gives such a compact leaf a stronger driver, which it already has, so here each group
+# of slow pins within 15 um of its first pin gets a buffer of its own at its centre, and the long wire then
+# drives that buffer's input alone.
+proc buffer_slow_clock_pins {slew_limit prefix {group_size 15.0}} {
+  set slow_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set reach [ord::microns_to_dbu $group_size]
+  set count 0
+  dict for {net_name pins} $slow_sinks {
+    set located [lsort -integer -index 0 [lmap pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      list $x $y $pin
+    }]]
+    while {[llength $located]} {
+      lassign [lindex $located 0] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $located {
+        lassign $entry x y
+        if {abs($x - $seed_x) <= $reach && abs($y - $seed_y) <= $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set located $rest
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+      set worst [tcl::mathfunc::max {*}[lmap entry $group { get_property [lindex $entry 2] slew_max }]]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap entry $group { lindex $entry 2 }] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts [format "clock_eco: %d pins of %s, up to %.1f ps at SS, behind %s_%d" [llength $group] $net_name \
+        $worst $prefix $count]
+      incr count
+    }
+  }
+  return $count
+}
+set clock_splits [buffer_slow_clock_pins 55.0 clock_eco_split]
+puts "clock_eco: $clock_splits clock buffers ahead of slow register clock pins"
+
 set eco_setup_margin 10
 set eco_hold_margin 5
 repair_design -slew_margin 5 -cap_margin 5
