@@ -492,8 +492,8 @@ ignored, so the long wires to the lanes' scan pins stay quiet in functional
 use. Sign-off times two modes, functional and shift, and no separate
 capture mode.
 
-In the tenth full pass each lane chain held 1,923 or 1,924 flip-flops (run
-record "Tenth full pass"). The project's scan shift simulation traces every
+In the eleventh full pass each lane chain held 1,923 or 1,924 flip-flops
+(run record "Eleventh full pass"). The project's scan shift simulation traces every
 chain of the final netlists, shifts a random pattern through all twenty at
 once with the settings above, and reports each chain's length and whether
 it inverts. These figures are listed at the end.
@@ -518,13 +518,14 @@ itself, and you should treat them as estimates.
 Figures from the final sign-off run
 -----------------------------------
 
-The figures below come from the tenth full pass (run record "Tenth full
-pass"): the cluster's whole sign-off run on its routed layout, which is not
-signed off (clock slew, hold by 1.0 ps at FF, two slew pins and the size
-bar are open; see the README), the lane's whole run, which is, the
+The figures below come from the eleventh full pass (run record "Eleventh
+full pass"): ``make signoff`` in a clean clone, that is the cluster's whole
+sign-off run on its routed layout, which is not signed off (SIGNOFF OPEN:
+the size bar is open; see the README), the lane's whole run, which is, the
 project's IR margin script on both, and the scan shift simulation of the
-final netlists. The rail current is the power at the virus over the supply
-of the slow corner, 0.63 V.
+final netlists; the timing views are those that ``make handoff`` wrote from
+the same databases. The rail current is the power at the virus over the
+supply of the slow corner, 0.63 V.
 
 .. list-table:: Figures from the final sign-off run
    :header-rows: 1
@@ -533,28 +534,28 @@ of the slow corner, 0.63 V.
    * - Figure
      - Value
    * - Power of the cluster at the power virus, SS (over the virus window)
-     - 281.0 mW, of which 265.2 mW in the lanes (57.99 mW each) and the
+     - 281.1 mW, of which 265.2 mW in the lanes (57.99 mW each) and the
        SRAMs
    * - VDD current at the power-virus power
      - 446 mA
    * - VSS current at the power-virus power
      - 446 mA
    * - Static drop per rail at the virus power, the cluster's own grid
-     - VDD 1.836%, VSS 1.833% (11.6 mV), at ``u_vsu.u_stage_high.u_mem``
+     - VDD 1.836%, VSS 1.834% (11.6 mV), at ``u_vsu.u_stage_high.u_mem``
    * - Static drop per rail at 1.25 times the power-virus power, lanes and
        top added
-     - VDD 2.702%, VSS 2.671% (worst points added); the maps' worst point
+     - VDD 2.702%, VSS 2.672% (worst points added); the maps' worst point
        2.42% and 2.45% at ``u_lane_0/clock_bank_499``
    * - ``core_clk`` insertion in the timing views (``min_clock_tree_path``
        and ``max_clock_tree_path`` at SS, TT and FF)
-     - SS 498.5 and 638.1 ps; TT 380.2 and 264.1 ps; FF 312.4 and 224.3 ps
+     - SS 498.1 and 640.0 ps; TT 380.6 and 265.0 ps; FF 312.8 and 225.0 ps
        (as the views state them: at TT and FF the maximum lies below the
        minimum, which was not traced)
    * - ``ring_clk`` insertion in the timing views, at SS, TT and FF
-     - SS 58.5 and 67.9 ps; TT 44.9 and 52.3 ps; FF 37.2 and 43.8 ps
+     - SS 58.3 and 68.4 ps; TT 44.6 and 52.9 ps; FF 36.9 and 44.4 ps
    * - Mean clock arrival at the registers, ``core_clk`` and ``ring_clk``,
        at SS, TT and FF
-     - ``core_clk`` 551.4, 420.9 and 347.0 ps; ``ring_clk`` 82.2, 59.7 and
+     - ``core_clk`` 552.0, 421.4 and 347.4 ps; ``ring_clk`` 82.2, 59.7 and
        47.9 ps
    * - Length and inversion of each of the 20 scan chains
      - Chains 0 to 15 (lanes): 1,923 flip-flops and inverting for chains
