@@ -246,8 +246,8 @@ committed) ends::
 Hand-off and release
 --------------------
 
-``make handoff HANDOFF_THREADS=2`` in the clone, from the final databases (06:52 to 06:55 for the views that
-were not yet built, beside the last own scripts)::
+``make handoff HANDOFF_THREADS=2`` in the clone, from the final databases (06:50 to 06:55, beside the last
+own scripts)::
 
     check_handoff: PASS: 4159 checks
 
@@ -269,3 +269,7 @@ What this pass leaves open
 - The clock tap ECO's clock buffers ahead of single registers that are slow at SS but not at TT, which cost one
   of them 6.4 ps of hold before the threshold-voltage ECO; and the setup figure that differs between the
   ECO's session (-10.7 ps) and the next session's extraction of its database (-45.7 ps), not traced.
+- Repeated code that this pass added: the clock tap ECO repeats the pin grouping of ``split_slow_clock_nets``
+  (``flow/common/route_repairs.tcl``) and the changed-cell and legalization block of
+  ``flow/common/route_eco.tcl`` (``duplicates --change --base 9f7ae9d``: two pairs). Shared procedures would
+  edit ``route_repairs.tcl``, which both levels' global routing keys hold.

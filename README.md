@@ -109,7 +109,9 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
 - The clock insertion targets: port to registers 683.2 ps against 595 ps, skew 125.2 ps against 100 ps, the
   lane pins at up to 346.6 ps against the re-derived 315 ps, and the lane's own skew 46.6 ps against 40 ps.
 - Flat timing: every slack passes, and the script still fails on the tool's warning 1010 (no common period
-  between `core_clk` and `ring_clk`), which it counts as a problem; the cause was not traced.
+  between `core_clk` and `ring_clk`), which it counts as a problem. From a reading of the constraints (not
+  traced in the tool): the crossings are bounded by `set_max_delay` from clock to clock, not by clock groups,
+  so the tool still relates the two clocks' edges.
 - The power comparison of the top's own cells: the virus draws less than the sustained workload as whole-run
   averages (10.349 against 11.051 mW), more over the virus window (15.828 mW).
 - The clock tap ECO puts a clock buffer ahead of a single register on a delay net that is slow at SS but not
@@ -117,8 +119,12 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   registers read -6.4 ps of hold until the threshold-voltage ECO gave its launching register the RVT flavour
   (+3.4 ps, the worst hold of the run). The setup figure before the threshold-voltage ECO differs between the
   ECO's session (-10.7 ps) and the next session's extraction (-45.7 ps); the difference was not traced.
+- Repeated code: the clock tap ECO (`flow/vpu_cluster/clock_eco.tcl`) repeats the pin grouping of
+  `split_slow_clock_nets` (`flow/common/route_repairs.tcl`) and the changed-cell and legalization block of
+  `flow/common/route_eco.tcl` (the `duplicates` command, two pairs). Folding them into shared procedures edits
+  a file that every stage key from global routing on holds, at both levels, so it waits for the next rebuild.
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in a dry run on 52f357d (clean clone, empty HOME, 19 minutes).
+- CI (`.ci/run`) passed in dry runs on 52f357d and 3841b64 (clean clones, empty HOME, 19 and 18 minutes).
 - The flow's stage timings in this pass ran beside sign-off runs on a shared machine, so they are longer than
   on an idle one.
 
