@@ -255,9 +255,11 @@ The cluster's timing views state ``core_clk`` insertion (``min_clock_tree_path``
 of 498.1 and 640.0 ps at SS, 380.6 and 265.0 ps at TT, 312.8 and 225.0 ps at FF; at TT and FF the maximum lies
 below the minimum, as in the tenth pass, not traced.
 
-Release 1.0 is not made: the clean build of 4fccee8 gives SIGNOFF PASS and a passing ``--release`` run at the
-lane, and at the cluster SIGNOFF OPEN in the whole run and SIGNOFF FAIL in the ``--release`` run, both on the
-size bar alone.
+Release 1.0 is commit 4fccee8, the clean build of this pass, with these verdicts: the lane's whole run SIGNOFF
+PASS (28 checks) and its ``--release`` run SIGNOFF PASS (29); the cluster's whole run SIGNOFF OPEN (28 checks
+pass, ``size`` open) and its ``--release`` run SIGNOFF FAIL on ``size`` alone. The cluster in release 1.0 is
+therefore not signed off; the hand-off views above come from this build. The release leaves open what the next
+section lists.
 
 What this pass leaves open
 --------------------------

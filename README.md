@@ -15,7 +15,8 @@ and placed four times in `vpu_cluster`). The specification is
 ## Status
 
 **The lane is signed off. The cluster's whole run gives SIGNOFF OPEN: every check passes but `size`, which
-stands in `signoff/pending`. Release 1.0 is not made, since the cluster's `--release` run fails on that bar.**
+stands in `signoff/pending`. Release 1.0 is commit 4fccee8, the clean rebuild of this pass, and the cluster in
+it is not signed off: its `--release` run fails on that bar.**
 In this eleventh full pass `make signoff` ran in a fresh clone with an empty `build/` link and rebuilt both
 levels to GDS. The lane came out byte for byte as before and gives SIGNOFF PASS in its whole run (28 checks)
 and in its `--release` run (29). The cluster gives SIGNOFF OPEN, 28 checks pass (DRC, LVS, routing, clocks
@@ -105,7 +106,8 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
 - Size: the synthesized top has 45,755 logic cells against sign-off's 45,000 (1.5 times the locked 30,000);
   with `NUM_MAC` = 2 the lane is 2.6 times and the top 3.4 times (50,712 cells) the requirements' estimates.
   Nothing was padded or cut, and the locked cell limits are twice the estimates (`signoff/pending`). This one
-  item keeps the cluster at SIGNOFF OPEN and its `--release` run at SIGNOFF FAIL, so release 1.0 is not made.
+  item keeps the cluster at SIGNOFF OPEN and its `--release` run at SIGNOFF FAIL, so release 1.0 (4fccee8)
+  hands off a cluster that is not signed off.
 - The clock insertion targets: port to registers 683.2 ps against 595 ps, skew 125.2 ps against 100 ps, the
   lane pins at up to 346.6 ps against the re-derived 315 ps, and the lane's own skew 46.6 ps against 40 ps.
 - Flat timing: every slack passes, and the script still fails on the tool's warning 1010 (no common period
