@@ -226,6 +226,37 @@ proc check_constraints {} {
   }
 }
 
+# Crossings between clocks of unrelated periods. The timer finds no common period for such a pair (its warning
+# 1010) and falls back to the nearest edges it met, so each path between them must end under a path delay
+# exception or not be checked at all. Prints one line for each ordered pair that the driver matches.
+proc check_crossings {} {
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {$from eq $to} continue
+      set periods [lsort -real [list [get_property $from period] [get_property $to period]]]
+      set ratio [expr {[lindex $periods 1] / [lindex $periods 0]}]
+      if {abs($ratio - round($ratio)) < 1e-6} continue
+
+      # Count the ends of each check and those that a path delay exception bounds
+      set counts {}
+      foreach side {max min} {
+        set ends [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1000000 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set bounded [llength [lmap end $ends { expr {[$end is_path_delay] ? 1 : [continue]} }]]
+        lappend counts [llength $ends] [expr {[llength $ends] - $bounded}]
+      }
+      lassign $counts setup_ends setup_free hold_ends hold_free
+      set pair "[get_name $from] to [get_name $to]"
+      if {$setup_free || $hold_free} {
+        fail "crossing $pair: $setup_free of $setup_ends setup ends and $hold_free of $hold_ends hold ends without\
+          a path delay exception"
+      } else {
+        puts "flat: crossing $pair bounded: $setup_ends setup ends under a max delay, $hold_ends hold ends"
+      }
+    }
+  }
+}
+
 # Run sessions of a script in child sta processes, at most jobs at a time. Each session is a name and a list of
 # environment settings. Returns a dict of name to {exit status, output lines}.
 proc run_sessions {script sessions jobs threads log_dir} {
@@ -297,11 +328,19 @@ proc session_problems {name status lines} {
   foreach line $lines {
     if {[regexp {^FAIL } $line]} {
       lappend problems "$name: [string range $line 5 end]"
+    } elseif {[regexp {^Warning 1010: No common period was found between clocks (\S+) and (\S+)\.$} $line -> one other]
+              && [crossing_bounded $lines $one $other] && [crossing_bounded $lines $other $one]} {
+      continue
     } elseif {[regexp {^(Error|Warning)( \d+)?:} $line]} {
       lappend problems "$name: tool message: $line"
     }
   }
   return $problems
+}
+
+# The timer's warning 1010 stands only where the session showed every crossing of the pair bounded
+proc crossing_bounded {lines from to} {
+  expr {[lsearch -regexp $lines "^flat: crossing $from to $to bounded: "] >= 0}
 }
 
 # Self-test: each case must fail, with every line that its expect file gives for this script

@@ -12,6 +12,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
   run_session {
     flat_settings
     load_flat_design
+    check_crossings
 
     # Report the worst paths of each group, in short and in full
     foreach {check side} {setup max hold min} {
