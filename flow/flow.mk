@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 
-.PHONY: FORCE lane-synth lane-floorplan lane-gpl lane-place lane-check lane-abstract lane-cts lane-grt lane-route lane-route-eco lane-vt lane-final lane-gds lane-eco lane-picture \
+.PHONY: FORCE lane-synth lane-floorplan lane-gpl lane-place lane-check lane-abstract lane-cts lane-grt lane-route lane-route-eco lane-vt lane-final lane-gds lane-eco lane-picture lane-clock-eco \
 	cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-check cluster-cts cluster-grt cluster-route cluster-route-eco cluster-vt cluster-final cluster-gds cluster-eco cluster-picture cluster-clock-eco \
 	cluster-macro-route flow-clean
 
@@ -107,7 +107,7 @@ build/$(2)/7_route.odb: build/$(2)/keys/drt
 # It stands outside the chain to the final stage: on the lane's clean route of the third full pass, its
 # detailed route counted 1.5 million violations at 60% of its first iteration, so it was stopped.
 build/$(2)/keys/eco: build/$(2)/7_route.odb $$(call level_common,$(2)) flow/common/route_eco.tcl flow/common/route_repairs.tcl \
-		flow/$(2)/setup.tcl \
+		flow/common/eco_route.tcl flow/$(2)/setup.tcl \
 		constraints/$(2).func.sdc build/$(2)/keys/drt_end_iter FORCE
 	$$(update_key)
 
@@ -180,29 +180,42 @@ vpu_cluster_gds_inputs = build/vpu_lane/final.gds
 vpu_cluster_views = build/vpu_lane/abstract/vpu_lane.lef build/vpu_lane/abstract/vpu_lane_SS.lib \
 	build/vpu_lane/abstract/vpu_lane_TT.lib build/vpu_lane/abstract/vpu_lane_FF.lib
 
-# The routed database that the threshold-voltage ECO and the final stage take: the lane's detailed route, and
-# the cluster's after its clock tap ECO (flow/vpu_cluster/clock_eco.tcl)
-vpu_lane_routed = 7_route
+# The routed database that the threshold-voltage ECO and the final stage take: each level's after its clock ECO
+# (flow/<level>/clock_eco.tcl)
+vpu_lane_routed = 7_clock
 vpu_cluster_routed = 7_clock
 
 $(eval $(call level_rules,lane,vpu_lane))
 $(eval $(call level_rules,cluster,vpu_cluster))
 
-# Clock tap ECO of the routed cluster: delay buffers ahead of the taps whose sinks come early on the routed
-# wires' extraction, which a session of its own makes, and only the changed nets routed again
-build/vpu_cluster/keys/clock_eco: build/vpu_cluster/7_route.odb $(call level_common,vpu_cluster) flow/vpu_cluster/clock_eco.tcl \
-		flow/vpu_cluster/extract.tcl flow/vpu_cluster/setup.tcl constraints/vpu_cluster.func.sdc \
-		build/vpu_cluster/keys/drt_end_iter $(vpu_cluster_views) FORCE
-	$(update_key)
+# Clock ECO of a routed level on its routed wires' extraction, which a session of its own makes, with only the
+# changed nets routed again: the lane's leaves get trims, the cluster's taps delay buffers. Each round starts
+# from the database that the one before saved. The lane takes two, since a trim reroutes its tap's net and
+# moves the leaves beside it by up to 9 ps (run record 'Lane clock trims').
+vpu_lane_clock_rounds = 7_clock_1 7_clock
+vpu_cluster_clock_rounds = 7_clock
 
-build/vpu_cluster/7_clock.odb: build/vpu_cluster/keys/clock_eco
-	@echo "flow: extraction of the routed vpu_cluster"
-	$(vpu_cluster_openroad) -log build/vpu_cluster/logs/7_clock_extract.log flow/vpu_cluster/extract.tcl
-	@echo "flow: clock tap ECO of vpu_cluster"
-	CLOCK_ECO_SPEF=build/vpu_cluster/7_route.spef DRT_END_ITER=$(DRT_END_ITER) $(vpu_cluster_openroad) \
-		-log build/vpu_cluster/logs/7_clock.log flow/vpu_cluster/clock_eco.tcl
+define clock_eco_rules
+build/$(2)/keys/clock_eco: build/$(2)/7_route.odb $$(call level_common,$(2)) flow/$(2)/clock_eco.tcl \
+		flow/common/extract.tcl flow/common/eco_route.tcl flow/common/route_repairs.tcl flow/$(2)/setup.tcl \
+		constraints/$(2).func.sdc build/$(2)/keys/drt_end_iter $$($(2)_views) FORCE
+	$$(update_key)
 
-cluster-clock-eco: build/vpu_cluster/7_clock.odb
+build/$(2)/7_clock.odb: build/$(2)/keys/clock_eco
+	@from=7_route; for to in $$($(2)_clock_rounds); do \
+		echo "flow: extraction of $(2) $$$$from"; \
+		EXTRACT_STAGE=$$$$from $$($(2)_openroad) -log build/$(2)/logs/$$$${to}_extract.log flow/common/extract.tcl \
+			|| exit 1; \
+		echo "flow: clock ECO of $(2), $$$$from to $$$$to"; \
+		CLOCK_ECO_FROM=$$$$from CLOCK_ECO_TO=$$$$to DRT_END_ITER=$$(DRT_END_ITER) $$($(2)_openroad) \
+			-log build/$(2)/logs/$$$$to.log flow/$(2)/clock_eco.tcl || exit 1; \
+		from=$$$$to; \
+	done
+
+$(1)-clock-eco: build/$(2)/7_clock.odb
+endef
+$(eval $(call clock_eco_rules,lane,vpu_lane))
+$(eval $(call clock_eco_rules,cluster,vpu_cluster))
 
 # Lane abstract, one corner a session. It comes from the routed lane with its extracted parasitics. With
 # LANE_ABSTRACT_SOURCE set to an earlier stage (5_cts or 6_grt), it comes from that stage's database with

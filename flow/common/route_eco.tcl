@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source $::env(FLOW_DIR)/common/open.tcl
+source $flow_dir/common/eco_route.tcl
 
 open_stage_corners $build_dir/7_route.odb {SS FF}
 set ::clock_tree_built 1
@@ -18,10 +19,7 @@ foreach corner {SS FF} {
 report_stage_corners 7_eco_before extracted
 
 # Note each cell's master, to find what the repairs add or resize
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [note_masters]
 
 # Split clock nets whose far registers see a slow edge, with the detailed placer set up for insert_buffer
 source $flow_dir/common/route_repairs.tcl
@@ -50,45 +48,13 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilizat
 set_dont_use $delay_cells
 
 # Find the new and resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
+set changed [changed_cells $masters]
 puts "eco: [llength $changed] cells added or resized"
 
 if {[llength $changed]} {
-  # Legalize only the changed cells
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # Drop the wires of every net on a changed cell, since its pins moved
-  set rerouted 0
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
-    }
-  }
-  puts "eco: wires of $rerouted nets dropped"
-  global_route -end_incremental -congestion_report_file $report_dir/7_eco.congestion.rpt
+  # Legalize only the changed cells and drop the wires of every net on them
+  set dropped [reroute_changed_cells $changed $report_dir/7_eco.congestion.rpt]
+  puts "eco: wires of $dropped nets dropped"
 
   # Route the changed nets and repair what that disturbs
   detailed_route -output_drc $report_dir/7_eco.drc.rpt -droute_end_iter $::env(DRT_END_ITER) -or_seed 1 -verbose 1

@@ -11,15 +11,18 @@
 # and routes those nets in detail, leaving every other wire as it is.
 # A tap whose sinks come late is reported and left, since only a new trunk could take it earlier.
 #
-# The extraction comes from a session of its own (flow/vpu_cluster/extract.tcl, CLOCK_ECO_SPEF), because the
+# The extraction comes from a session of its own (flow/common/extract.tcl), because the
 # router must not see a database that has been extracted: in the tenth pass, this stage extracted the routed
 # database in its own session and then routed the changed nets in detail; the router read some 9,800 nets as
 # broken ('pin not visited') and crashed. On the same database with the extraction read from a file, the router
 # kept every other wire (666,494 um against 666,520 um before; run record 'Eleventh full pass').
 
 source $::env(FLOW_DIR)/common/open.tcl
+source $flow_dir/common/eco_route.tcl
 
-open_stage_corners $build_dir/7_route.odb {SS FF}
+set from_stage $::env(CLOCK_ECO_FROM)
+set to_stage $::env(CLOCK_ECO_TO)
+open_stage_corners $build_dir/$from_stage.odb {SS FF}
 set ::clock_tree_built 1
 read_constraints
 apply_flow_settings
@@ -35,9 +38,9 @@ proc extract {name} {
 }
 define_process_corner -ext_model_index 0 X
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(CLOCK_ECO_SPEF)
+  read_spef -corner $corner $build_dir/$from_stage.spef
 }
-report_stage_corners 7_clock_before extracted
+report_stage_corners ${to_stage}_before extracted
 
 # Arrival midway between early and late at SS, in ps
 proc arrival {pin} {
@@ -146,11 +149,7 @@ if {[llength $delays] < 5} {
 set step [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
 puts [format "clock_eco: register taps' sinks at %.1f ps on average; a delay buffer takes %.1f ps at SS (median of %d)" \
   $top_target $step [llength $delays]]
-# Note each cell's master, to find what this stage adds or resizes
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [note_masters]
 global_route -start_incremental
 set added {}
 set index 0
@@ -242,69 +241,39 @@ set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
 set_dont_use $delay_cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
+set changed [changed_cells $masters]
 puts "clock_eco: [llength $changed] cells added or resized in all"
 
-# Legalize only the changed cells, then drop the wires of each net on them, and route those nets
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
-puts "clock_eco: wires of $rerouted nets dropped"
-global_route -end_incremental -congestion_report_file $report_dir/7_clock.congestion.rpt
+# Legalize only the changed cells, then drop the wires of each net on them
+set dropped [reroute_changed_cells $changed $report_dir/$to_stage.congestion.rpt]
+puts "clock_eco: wires of $dropped nets dropped"
 
 # Route the changed nets in detail; the router keeps the wires of every other net
 if {[llength $changed]} {
-  detailed_route -output_drc $report_dir/7_clock.drc.rpt -droute_end_iter $::env(DRT_END_ITER) -or_seed 1 -verbose 1 \
+  detailed_route -output_drc $report_dir/$to_stage.drc.rpt -droute_end_iter $::env(DRT_END_ITER) -or_seed 1 -verbose 1 \
     -drc_report_iter_step 1
   set violations [detailed_route_num_drvs]
-  check_antennas -report_file $report_dir/7_clock.antennas.txt
+  check_antennas -report_file $report_dir/$to_stage.antennas.txt
   puts "clock_eco: $violations violations after detailed routing"
   if {$violations} {
     error "clock_eco: $violations routing violations left"
   }
 } else {
   # Nothing to change: the routed database goes on as it is, byte for byte
-  file copy -force $build_dir/7_route.odb $build_dir/7_clock.odb
-  puts "clock_eco: nothing to change; $build_dir/7_clock.odb is a copy of 7_route.odb"
+  file copy -force $build_dir/$from_stage.odb $build_dir/$to_stage.odb
+  puts "clock_eco: nothing to change; $build_dir/$to_stage.odb is a copy of $from_stage.odb"
   exit
 }
 
 # Save the routed database before extraction: a database written after extraction lost some of the router's
 # wires (flow/common/vt_eco.tcl), and the first run of this stage, saved after it, read hold at -3.7 ps in its
 # own session and at -19.8 ps in the next stage's
-save_stage 7_clock
+save_stage $to_stage
 
 # Measure again on the new route's extraction
-extract 7_clock
+extract $to_stage
 foreach tap $taps {
   dict set tap_sinks [$tap getName] [sinks $tap]
 }
 report_taps after
-report_stage_corners 7_clock extracted
+report_stage_corners $to_stage extracted
