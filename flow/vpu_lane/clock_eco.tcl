@@ -5,9 +5,10 @@
 # resistance is two to three times that of M5, and extraction moves each leaf by -9 to +17 ps: sign-off read
 # 46.6 ps of skew on the routed lane (seventh to eleventh passes). This stage measures every register's clock
 # on the routed wires' extraction and puts one trim buffer ahead of each leaf, or clock gate that drives its
-# registers itself, whose earliest register comes more than trim_window before the latest one. Hold is then
-# repaired on the same extraction, and only the changed nets are routed again. A trim reroutes the net of the
-# tap above it, which moves the other leaves on that tap by up to 9 ps, so the flow runs the stage twice.
+# registers itself, whose earliest register comes more than trim_window before the latest one, and a stronger
+# buffer to each bank that is clocked after the latest register. Hold is then repaired on the same extraction,
+# and only the changed nets are routed again. A trim reroutes the net of the tap above it, which moves the
+# other leaves on that tap by up to 9 ps, so the flow runs the stage twice.
 #
 # The extraction comes from a session of its own (flow/common/extract.tcl), because the router must not see a
 # database that has been extracted (run record 'Eleventh full pass').
@@ -80,6 +81,25 @@ dict for {driver times} $drivers {
   incr trimmed
 }
 puts "clock_eco: $trimmed drivers trimmed, $kept kept"
+
+# Give each bank's clock buffer the drive of the tree's own buffers where the bank is clocked after the latest
+# register. The tree stage hangs a BUFx8 on the tap beside the bank's two clock pins (50 fF), which took 71 to
+# 79 ps and put the banks 26 to 36 ps after the latest register on the signed-off lane, where every path into or
+# out of a bank had at least 99 ps of hold and 137 ps of setup slack.
+set bank_buffer_cell BUFx16f_ASAP7_75t_L
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clock_bank_* [$inst getName]] || [[$inst getMaster] getName] eq $bank_buffer_cell} continue
+  set bank_pins [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+  }]
+  set bank_late [tcl::mathfunc::max {*}[lmap pin $bank_pins { get_property $pin arrival_max_rise }]]
+  if {$bank_late <= $latest} continue
+  replace_cell [get_cells [$inst getName]] $bank_buffer_cell
+  puts [format "clock_eco: %s to %s, its bank clocked at %.1f ps" [$inst getName] $bank_buffer_cell $bank_late]
+  incr resized
+}
+puts "clock_eco: $resized bank clock buffers resized"
 
 # Repair slew and capacitance, then hold at FF with the kit's delay cells on the later clocks, each delayed
 # path keeping eco_setup_margin of setup; the threshold-voltage stage that follows repairs setup. The repair
