@@ -24,6 +24,12 @@ proc changed_cells {masters} {
 # Legalize only the changed cells, drop the wires of every net on them, since their pins moved, and end the
 # incremental global route that the caller started. Returns the number of nets whose wires were dropped.
 proc reroute_changed_cells {changed congestion_report} {
+  # Free a resized cell that the tree stage had fixed in place, so that the placer can move it off its neighbours
+  foreach inst $changed {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
