@@ -539,6 +539,18 @@ sign-off were a 293.8 ps mean and 48.6 ps of skew. Until a routed cluster is
 measured flat on this lane, the insertion target stays open
 (``signoff/pending``, row ``clock_insertion``).
 
+The estimate takes every clock wire on M5, but the leaves are routed on M2
+to M4 at two to three times its resistance, and extraction moves each leaf by
+-9 to +17 ps: the routed lane read 243.1 to 290.5 ps (47.4 ps of skew with
+the late derate). A clock ECO on the routed lane
+(flow/vpu_lane/clock_eco.tcl) therefore measures every register on the
+extraction and puts one BUFx12f trim ahead of each leaf whose earliest
+register comes more than 34 ps before the latest one. A trim reroutes its
+tap's net and moves the other leaves on that tap by up to 9 ps, so the stage
+runs twice. The same stage gives each bank's clock buffer a BUFx16f where
+the bank is clocked after the latest register, since paths into and out of
+the banks keep more than 99 ps of slack.
+
 .. list-table::
    :header-rows: 1
    :widths: 52 16 32

@@ -29,8 +29,9 @@ endef
 
 flow_common = flow/common/platform.tcl flow/common/open.tcl
 
-# A level's own estimate calibration, where it has one (flow/common/open.tcl reads it with the constraints)
-level_common = $(flow_common) $(wildcard flow/$(1)/wire_rc.tcl)
+# A level's own estimate calibration, where it has one (flow/common/open.tcl reads it with the constraints), and
+# the views of its hardened blocks, which every stage reads with the cells
+level_common = $(flow_common) $(wildcard flow/$(1)/wire_rc.tcl) $($(1)_views)
 
 # Stage rules of one level: $(1) short name, $(2) design
 define level_rules
@@ -49,8 +50,7 @@ build/$(2)/1_synth.v: build/$(2)/keys/synth
 
 build/$(2)/keys/floorplan: build/$(2)/1_synth.v $$(call level_common,$(2)) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/pins.tcl \
 		flow/$(2)/setup.tcl flow/$(2)/synth.tcl flow/$(2)/floorplan.tcl flow/$(2)/grid.tcl $$(wildcard flow/$(2)/bumps.tcl) \
-		constraints/$(2).func.sdc \
-		$$($(2)_views) FORCE
+		constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
 build/$(2)/2_floorplan.odb: build/$(2)/keys/floorplan
@@ -198,7 +198,7 @@ vpu_cluster_clock_rounds = 7_clock
 define clock_eco_rules
 build/$(2)/keys/clock_eco: build/$(2)/7_route.odb $$(call level_common,$(2)) flow/$(2)/clock_eco.tcl \
 		flow/common/extract.tcl flow/common/eco_route.tcl flow/common/route_repairs.tcl flow/$(2)/setup.tcl \
-		constraints/$(2).func.sdc build/$(2)/keys/drt_end_iter $$($(2)_views) FORCE
+		constraints/$(2).func.sdc build/$(2)/keys/drt_end_iter FORCE
 	$$(update_key)
 
 build/$(2)/7_clock.odb: build/$(2)/keys/clock_eco
