@@ -22,8 +22,10 @@ proc prepare_insert_buffer {} {
 # clock-to-output time and breaks the clock slew bar. The slow sinks are grouped by place, each group within
 # group_size um of its first sink in x and in y, and a buffer at each group's centre takes it over: one buffer
 # for slow sinks spread over 80 um still drove them through 44 fF of wire, at a 257 ps edge (cluster, fourth
-# full pass). A net whose sinks are all slow and close together gets a stronger driver instead. Returns the
-# number of buffers inserted or drivers changed; the new buffers' names start with the prefix.
+# full pass). A net whose sinks are all slow and close together gets a stronger driver instead, after every
+# buffer is in: replace_cell leaves the estimate's parasitics stale, and the next insert_buffer then stopped with
+# EST-0104 (cluster, twelfth full pass). Returns the number of buffers inserted or drivers changed; the new
+# buffers' names start with the prefix.
 proc split_slow_clock_nets {slew_limit prefix {group_size 15.0}} {
   set clock_buffer BUFx8_ASAP7_75t_L
   set clock_driver BUFx16f_ASAP7_75t_L
@@ -34,6 +36,7 @@ proc split_slow_clock_nets {slew_limit prefix {group_size 15.0}} {
   }
   set reach [ord::microns_to_dbu $group_size]
   set clock_splits 0
+  set weak_drivers {}
   dict for {net_name pins} $slow_sinks {
     set net [get_nets $net_name]
     set sinks [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -60,8 +63,7 @@ proc split_slow_clock_nets {slew_limit prefix {group_size 15.0}} {
     if {[llength $groups] == 1 && [llength $pins] == [llength $sinks]} {
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1} continue
-      replace_cell [get_cells -of_objects $driver] $clock_driver
-      incr clock_splits
+      lappend weak_drivers [get_cells -of_objects $driver]
       continue
     }
     foreach group $groups {
@@ -73,6 +75,10 @@ proc split_slow_clock_nets {slew_limit prefix {group_size 15.0}} {
         -location [list [ord::dbu_to_microns [expr {int($x / $count)}]] [ord::dbu_to_microns [expr {int($y / $count)}]]]
       incr clock_splits
     }
+  }
+  foreach driver $weak_drivers {
+    replace_cell $driver $clock_driver
+    incr clock_splits
   }
   return $clock_splits
 }

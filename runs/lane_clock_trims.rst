@@ -1,0 +1,168 @@
+Lane clock trims
+================
+
+The eleventh full pass left the lane's skew at 46.6 ps against the plan's 40 ps (pending row ``lane_skew``,
+seen since the seventh pass and not traced), the flat timing script failing on the tool's warning 1010 while
+every slack passed, and the clock insertion script reading 79.1 ps of skew and 303 ps of insertion inside
+each lane. This pass traced all three on the eleventh pass's views, added a clock ECO stage to the lane and a
+crossing check to the flat timing script, and rebuilt the lane from its detailed route and the cluster from
+its floorplan on the new lane.
+
+Where the lane's skew comes from
+--------------------------------
+
+Scratch sessions on the lane's ``final.odb`` with sign-off's SS extraction, arrivals of the rising edge at
+every register clock pin with the constraints' derate (scratch scripts, not committed):
+
+- On placement parasitics with the clock wires taken on M5, as the tree stage balances them, the registers
+  lie between 248.7 and 283.0 ps (34.3 ps, the figure that the tree stage reports). On the extraction they lie
+  between 243.1 and 290.5 ps (47.4 ps). Each leaf moves by -9 to +17 ps. The earliest leaves are clock gate
+  leaves of ``u_seq`` that came 4 to 6 ps earlier than estimated; the latest are leaves such as
+  ``clock_leaf_125`` (47.9 ps of slew) and ``clock_leaf_104`` that came 8 to 14 ps later. The leaf nets are
+  routed on M2 to M4, whose resistance is two to three times the M5 figure of the estimate.
+- The four banks' clock pins come at 316.5 to 326.2 ps, 26 to 36 ps after the latest register. Each bank
+  hangs on a ``BUFx8`` beside its two clock pins (50 fF), which takes 71 to 79 ps with an 88 ps edge. Sign-off's
+  skew counts the registers only; the clock insertion script counts the banks too, and its 79.1 ps of skew and
+  303 ps of insertion inside each lane are the banks' arrivals. Every path into a bank keeps at least 137 ps
+  of setup and 99 ps of hold slack, and every path out of one at least 240 ps of setup.
+
+The clock ECO of the lane
+-------------------------
+
+A new stage on the routed lane (``flow/vpu_lane/clock_eco.tcl``, between the detailed route and the
+threshold-voltage ECO) reads an extraction made in a session of its own (``flow/common/extract.tcl``), groups
+the registers by the cell that drives their clock, and puts one ``BUFx12f`` trim ahead of each leaf, or clock
+gate that drives its registers itself, whose earliest register comes more than 34 ps before the latest one.
+It resizes each bank's clock buffer to ``BUFx16f`` where the bank comes after the latest register, repairs
+slew and hold (10 ps at FF) on the extraction, and routes only the changed nets, with the shared procedures of
+``flow/common/eco_route.tcl``, which the cluster's clock ECO and ``flow/common/route_eco.tcl`` now use too.
+
+A first trial with one round on a scratch copy of the signed-off lane's ``7_route.odb``::
+
+    clock_eco: before 7695 registers on 417 drivers from 243.1 to 290.5 ps, skew 47.4 ps
+    clock_eco: 90 drivers trimmed, 0 kept
+    clock_eco: 0 violations after detailed routing
+    clock_eco: after 7695 registers on 417 drivers from 252.2 to 290.5 ps, skew 38.3 ps
+    7_clock: setup WNS 14.9 ps, TNS 0.0 ps; hold WNS 4.0 ps, TNS 0.0 ps (extracted)
+
+The trims took 3.2 to 30.6 ps (17.3 ps on average). The earliest registers afterwards were on four leaves that
+had no trim (``clock_leaf_81``, ``_87``, ``_86``, ``_95``) and came 4 to 9 ps earlier than before: a trim takes
+a leaf's place on its tap's net, that net is routed again, and the other leaves on it move. The stage
+therefore runs twice in the flow. The hold repair sees the trims without their wires (it found nothing at
+5 ps and the routed trims took hold to 4.0 ps at FF), so its margin went to 10 ps.
+
+The flow's first run stopped in legalization (``DPL-0033``, 3 overlaps): the tree stage fixes its buffers in
+place (``FIRM``), so the placer could not move a resized bank buffer off its neighbours. Changed cells are
+now freed before legalization.
+
+The lane in this pass
+---------------------
+
+In the clean clone of the eleventh pass (its ``build/`` kept), the lane's stages up to the detailed route
+kept their keys and were not run again; from the clock ECO on they ran at commit 078a1be (8 threads, 09:10 to
+09:41), and no later commit changed a lane input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Skew of the registers (extraction, derated)
+     - Setup WNS
+     - Hold WNS at FF
+   * - detailed route (eleventh pass)
+     - 47.4 ps (243.1 to 290.5 ps)
+     - +15.1 ps
+     - +11.5 ps
+   * - clock ECO, first round: 90 trims, 4 bank buffers, 32 slew and 2 hold buffers
+     - 38.3 ps (252.2 to 290.5 ps)
+     - +14.9 ps
+     - +3.6 ps
+   * - clock ECO, second round: 6 trims, 1 slew and 6 hold buffers
+     - 33.8 ps (256.7 to 290.5 ps)
+     - +5.8 ps
+     - +8.1 ps
+   * - threshold-voltage ECO (no swap needed at its 2 ps margin)
+     - 33.8 ps
+     - +5.8 ps
+     - +8.1 ps
+
+The banks' clock pins came to 298.4 to 307.3 ps on the final extraction, 19 ps earlier than before but still
+8 to 17 ps after the latest register. The second round leaves a bank buffer that is already a ``BUFx16f``.
+
+The lane's whole run (``signoff run signoff/vpu_lane.toml -j 4 --record``, in ``make signoff``)::
+
+    SIGNOFF PASS vpu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (lane sign-off)
+     - Eleventh pass
+     - This pass
+   * - Setup, worst (func SS)
+     - +15.1 ps
+     - +5.8 ps
+   * - Hold, worst (FF)
+     - +11.5 ps
+     - +8.1 ps
+   * - Clock latency, mean at SS
+     - 245.9 ps
+     - 250.3 ps
+   * - Spread of the registers' latencies at SS, TT and FF
+     - 44.9, 44.3 and 46.6 ps
+     - 33.0, 36.3 and 40.7 ps
+   * - ``clock_skew_ns`` (the largest of the three)
+     - 46.6 ps
+     - 40.7 ps
+   * - Clock slew at TT
+     - 55.6 ps
+     - 55.6 ps
+   * - IR drop, VDD and VSS
+     - 0.325% and 0.304%
+     - 0.375% and 0.297%, at ``clock_bank_500``
+   * - Power under the virus (SS)
+     - 57.99 mW
+     - 58.20 mW
+
+Sign-off's skew is the largest spread of the registers' clock latencies over the three corners (read from its
+``timing/func/*/sta.tsv``), and this pass's comes at FF: the store queue slots behind their clock gates are the
+earliest registers there (139.0 ps at ``u_stq.g_slot[0].beat[63]``, against 179.8 ps at ``alu_result[130]``),
+while at SS they lie inside the ECO's 34 ps window (238.4 ps against 236.8 to 269.9 ps). The ECO judges SS
+alone, so the lane's skew stays open at 40.7 ps against 40 ps (pending row ``lane_skew``). Trimming by the
+arrivals of both corners would be the next step; it needs the lane and then the cluster built again.
+
+The crossings in flat timing
+----------------------------
+
+The flat timing script counts every tool warning as a problem, and each report in each session printed
+warning 1010 (no common period of ``core_clk`` and ``ring_clk``). OpenSTA searches up to 100 periods of the
+faster clock for a common edge, and when it finds none it keeps the closest edges it met. A scratch session
+at func TT on the eleventh pass's views listed every path between the two clocks::
+
+    probe: ring_clk -> core_clk max: 50 ends, 50 path-delay ends; roles setup 50
+    probe: ring_clk -> core_clk min: 0 ends, 0 path-delay ends; roles
+    probe: core_clk -> ring_clk max: 34 ends, 34 path-delay ends; roles setup 34
+    probe: core_clk -> ring_clk min: 0 ends, 0 path-delay ends; roles
+
+So every crossing ends under the ``set_max_delay`` of the constraints, no hold check crosses, and the edges that
+the warning concerns bound no check. Each session now makes that count for every pair of clocks whose
+periods are not whole multiples of each other and fails on any end without a path delay exception; the
+driver lets warning 1010 for a pair stand only where the session showed both directions bounded (commit
+38a094d). On the eleventh pass's views the script passes::
+
+    [func SS] flat: crossing core_clk to ring_clk bounded: 34 setup ends under a max delay, 0 hold ends
+    [func SS] flat: crossing ring_clk to core_clk bounded: 50 setup ends under a max delay, 0 hold ends
+    flat timing: PASS
+
+The new case ``tests/cases/flat_unbounded_crossing`` removes the exceptions from ``ring_clk`` to ``core_clk``,
+and the session fails as it must::
+
+    FAIL crossing ring_clk to core_clk: 50 of 50 setup ends and 50 of 50 hold ends without a path delay exception
+
+The flow's keys
+---------------
+
+With the lane's new Liberty the cluster ran its floorplan again and went straight on to its clock ECO: only
+the floorplan's key held the lane's views, though every stage reads them. That run was stopped, and every
+stage's key now holds the level's hardened-block views (commit c05f84f), so the cluster was built again from
+its floorplan.
