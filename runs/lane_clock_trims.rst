@@ -166,3 +166,31 @@ With the lane's new Liberty the cluster ran its floorplan again and went straigh
 the floorplan's key held the lane's views, though every stage reads them. That run was stopped, and every
 stage's key now holds the level's hardened-block views (commit c05f84f), so the cluster was built again from
 its floorplan.
+
+The cluster's global routing on the new lane
+--------------------------------------------
+
+The first build of the cluster on the new lane stopped in global routing::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+A scratch copy of the stage with a line before each repair showed the cause in ``split_slow_clock_nets``
+(``flow/common/route_repairs.tcl``)::
+
+    dbg: replace_cell clock_delay13210/Y clock_delay_net13210
+    dbg: insert_buffer clknet_4_2__leaf_u_vlu.u_staging.g_held[0].held_clk 13
+    [ERROR EST-0104] inconsistent parasitics state
+
+On this clock tree one slow leaf qualified for a stronger driver, which ``replace_cell`` gives outside the
+resizer's incremental parasitics; the next ``insert_buffer`` found the estimate stale and stopped. The
+eleventh pass's tree had only leaves to split. The procedure now strengthens drivers after every split buffer
+is in, and the same scratch stage then went on (``grt: 8 clock split buffers inserted or drivers
+strengthened``). The lane's global routing does not split clock nets, but the file is among the lane's stage
+inputs, so the lane was built again from its global route.
+
+After the fix (commit 570a124) the lane was built again from its global route in the same clone (11:08 to
+12:15, 8 threads): ``7_route.odb``, both rounds of the clock ECO, ``final.odb``, ``final.v``, the LEF and the three
+Liberty views came out with the same SHA-256 as at 078a1be, so the lane's whole run and ``--release`` run above
+stand for it. On that lane the project's utilization script reads 52.84% (rounds to 53%, passes), and the lane's
+four scan chains flush (``make scan-lane``).
+

@@ -622,11 +622,41 @@ they are estimates.
      - 0 (drc, routing pass)
      - 153,866 die
      - cf7d4c5
+   * - Twelfth full pass, lane clock ECO, first trial on the signed-off lane (scratch, one round)
+     - lane
+     - clock ECO: 90 trims, 0 routing violations; register skew 47.4 -> 38.3 ps (extraction, SS, derated)
+     - +14.9
+     - 0
+     - +4.0 at FF
+     - 0
+     - 0
+     - not recorded
+     - cf7d4c5
+   * - Twelfth full pass, the lane from its detailed route (clock ECO in two rounds)
+     - lane
+     - SIGNOFF PASS (28 checks); --release SIGNOFF PASS (29); skew 40.7 ps at FF (33.0 at SS)
+     - +5.8
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 10,627 (53.2% by sign-off)
+     - cf7d4c5
+   * - Twelfth full pass, the cluster on the new lane, first try
+     - cluster
+     - global routing stopped with EST-0104 (a clock driver resized outside the incremental parasitics)
+     - +20.0 after the tree
+     - 0
+     - not reached
+     - 0 (12.24%)
+     - not run
+     - not recorded
+     - cf7d4c5
 
 The runs that decided something have their own records: First placement of both levels, Cluster outline at
 5:3, Rotated SRAMs routed alone, Second placement of both levels, Lane clock tree, R0 fallback floorplan and
 the first cluster clock tree, First full pass, Lane detailed routing, Cluster congestion, Second full
-pass, Third full pass, Fourth full pass, Fifth full pass, Fifth full pass: the cluster's route and sign-off, Sixth full pass, Seventh full pass, Eighth full pass, Ninth full pass, Tenth full pass, and Eleventh full pass. Timing from the clock tree on is with propagated clocks,
+pass, Third full pass, Fourth full pass, Fifth full pass, Fifth full pass: the cluster's route and sign-off, Sixth full pass, Seventh full pass, Eighth full pass, Ninth full pass, Tenth full pass, Eleventh full pass, and Lane clock trims. Timing from the clock tree on is with propagated clocks,
 and hold is at SS and FF. The first full pass's timing at global route rests on global-route parasitics, so
 it is an estimate.
 

@@ -14,31 +14,36 @@ and placed four times in `vpu_cluster`). The specification is
 
 ## Status
 
-**The lane is signed off. The cluster's whole run gives SIGNOFF OPEN: every check passes but `size`, which
-stands in `signoff/pending`. Release 1.0 is commit 4fccee8, the clean rebuild of this pass, and the cluster in
-it is not signed off: its `--release` run fails on that bar.**
-In this eleventh full pass `make signoff` ran in a fresh clone with an empty `build/` link and rebuilt both
-levels to GDS. The lane came out byte for byte as before and gives SIGNOFF PASS in its whole run (28 checks)
-and in its `--release` run (29). The cluster gives SIGNOFF OPEN, 28 checks pass (DRC, LVS, routing, clocks
-with a clock slew of 47.5 ps, electrical, IR drop of 1.836% and 1.834% against 2%, setup +10.2 ps and hold
-+3.4 ps at FF among them). The open item is `size`: the synthesized top has 45,755 logic cells, and
-sign-off's bar is 45,000 (1.5 times the locked 30,000). The design is neither padded nor cut to meet it, and
-the locked cell limits are themselves twice the requirements' estimates (pending rows `vpu_cluster:size:cells`
-and `locked_cells`). The cluster's `--release` run gives SIGNOFF FAIL on `size` alone. Run record "Eleventh
-full pass", [runs/eleventh_full_pass.rst](runs/eleventh_full_pass.rst); the clean build's commit is 4fccee8
-(lane stages built at c62dfde, with no lane input changed since).
+**The lane is signed off. The cluster's last whole run, that of release 1.0 (commit 4fccee8), gives SIGNOFF
+OPEN: every check passes but `size`, which stands in `signoff/pending`, so the cluster in that release is not
+signed off: its `--release` run fails on that bar.**
+In this twelfth full pass the lane gained a clock ECO on its routed wires (trims ahead of early leaves and
+stronger bank clock buffers, `flow/vpu_lane/clock_eco.tcl`) and was rebuilt from its detailed route. It gives
+SIGNOFF PASS in its whole run (28 checks) and in its `--release` run (29), with sign-off's skew down from
+46.6 to 40.7 ps (still over the plan's 40 ps at FF, 33.0 ps at SS; pending row `lane_skew`). The flat timing
+script now proves that every crossing between `core_clk` and `ring_clk` ends under its `set_max_delay`
+before it lets the tool's warning 1010 stand, and passes on the eleventh pass's views. The cluster's first
+rebuild on the new lane stopped in global routing with the tool's EST-0104 (a clock driver resized outside
+the resizer's incremental parasitics). The fix is in `flow/common/route_repairs.tcl`, the lane built again
+after it came out byte for byte the same, and the cluster has not yet been rebuilt on it, so the cluster's
+figures below remain those of the eleventh pass, built on the previous lane. The cluster's open item there is
+`size`: the synthesized top has 45,755 logic cells, and sign-off's bar is 45,000 (1.5 times the locked
+30,000). The design is neither padded nor cut to meet it, and the locked cell limits are themselves twice
+the requirements' estimates (pending rows `vpu_cluster:size:cells` and `locked_cells`). Run records "Lane
+clock trims", [runs/lane_clock_trims.rst](runs/lane_clock_trims.rst), and "Eleventh full pass",
+[runs/eleventh_full_pass.rst](runs/eleventh_full_pass.rst).
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | 4fccee8, eleventh full pass (`make signoff`, clean clone), lane's whole run, `goals` |
-| Lane utilization | 53% on the final routed lane | 52.71% (cells 10,597.7 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core) | own script `make utilization`, eleventh full pass (`make signoff`) |
-| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release`: SIGNOFF PASS, 29 checks | 4fccee8 (lane stages built at c62dfde, byte for byte the seventh pass's layout), eleventh full pass, `make signoff SIGNOFF_RECORD=--record` (`signoff run signoff/vpu_lane.toml -j 4 --record`) and `signoff run signoff/vpu_lane.toml --release -j 4` |
-| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +15.1 ps, hold +11.5 ps | same run |
-| Lane static IR drop | 0.4% per rail (the lane's share) | 0.325% VDD (2.05 mV), 0.304% VSS (1.92 mV) at the west bank's clock buffer | same run |
-| Lane power under the virus, SS | (for IR) | 57.99 mW (internal 35.81, switching 10.48, leakage 1.70, banks 31.91) | same run |
-| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 245.9 ps at SS, skew 46.6 ps (over 40, open), clock slew 55.6 ps | same run |
+| Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | 078a1be (lane built from its detailed route on), twelfth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record` in `make signoff`), `goals` |
+| Lane utilization | 53% on the final routed lane | 52.84% (cells 10,626.8 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core), rounds to 53% | own script `make utilization`, twelfth full pass, on the lane after its clock ECO |
+| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release`: SIGNOFF PASS, 29 checks | 078a1be (lane built from its detailed route on), twelfth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record` in `make signoff`), and `signoff run signoff/vpu_lane.toml --release -j 4` beside it |
+| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +5.8 ps, hold +8.1 ps at FF (eleventh pass +15.1 and +11.5 ps, before the clock ECO) | same run |
+| Lane static IR drop | 0.4% per rail (the lane's share) | 0.375% VDD (2.36 mV), 0.297% VSS (1.87 mV) at the bank clock buffer `clock_bank_500`, now a BUFx16f (eleventh pass 0.325% and 0.304%) | same run |
+| Lane power under the virus, SS | (for IR) | 58.20 mW (internal 35.98, switching 10.51, leakage 1.71, banks 31.91) | same run |
+| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 250.3 ps at SS, skew **40.7 ps** at FF (33.0 ps at SS, 36.3 ps at TT; over 40, open; eleventh pass 46.6 ps), clock slew 55.6 ps | same run |
 | Virus against sustained standard-cell power, SS | virus higher at both levels | lane 15.103 against 10.603 mW (1.42 x), PASS; top's own cells on the routed cluster 10.349 against 11.051 mW on whole runs, FAIL, and 15.828 mW over the virus window (open) | own script `power_compare.py` per level (`make power-compare` runs both), eleventh full pass (`make signoff`), final databases |
-| Lane routing, DRC, LVS, electrical, mutants | pass | pass | eleventh full pass, lane's whole run |
+| Lane routing, DRC, LVS, electrical, mutants | pass | pass | same run |
 | Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | eleventh full pass, cluster's whole run, `goals` |
 | Cluster global route | no overflow, setup near 0 | no overflow (12.26%); setup +9.8 ps, hold +5.9 ps at FF (tenth pass +8.8 and +12.3 ps), with a 35% slew margin | 4fccee8, eleventh full pass, clean clone |
 | Cluster detailed route | 0 violations | 0 after the first route (24 min 32 s, 8 threads, peak 11.8 GB) and after the clock tap ECO's route of the changed nets; 0 antenna violations; no DRT-0073 | 4fccee8, eleventh full pass, clean clone |
@@ -53,7 +58,7 @@ full pass", [runs/eleventh_full_pass.rst](runs/eleventh_full_pass.rst); the clea
 | Cluster DRC and LVS, sign-off | clean | `drc` and `lvs` pass | same whole run |
 | Cluster static IR drop | 2.0% per rail (the top's share) | VDD 1.836%, VSS 1.834% (11.6 mV at `u_vsu.u_stage_high.u_mem`). Sign-off counts each SRAM at its Liberty power plus the specification's figure, so the figure errs high | same whole run |
 | IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.702%, VSS 2.672%, PASS; the maps' worst point 2.42% and 2.45% at `u_lane_0/clock_bank_499` ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, eleventh full pass (`make signoff`), on both whole runs |
-| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | setup **+10.2 ps** at func SS, hold **+3.4 ps** at FF in func and shift (+18.4 ps at SS); each lane's reset and count-clear pin at least 84.8 ps of hold slack; the script still fails on 54 counts of the tool's warning 1010 (no common period between `core_clk` and `ring_clk`), which it takes as problems (open) | own script `make flat-timing`, eleventh full pass (`make signoff`), on both whole runs' views |
+| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | **PASS**: setup +10.2 ps at func SS, hold +3.4 ps at FF in func and shift (+18.4 ps at SS); each lane's reset and count-clear pin at least 84.8 ps of hold slack; every crossing between `core_clk` and `ring_clk` under its `set_max_delay` (34 and 50 setup ends, no hold end), so the tool's warning 1010 stands | own script `make flat-timing` at 38a094d on the eleventh full pass's views of both whole runs (the cluster as in release 1.0, the lane before its clock ECO) |
 | Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 683.2 ps; 125.2 ps; lane pins up to 346.6 ps, 12.2 ps apart (passes); lane pin to registers 303 ps and skew inside a lane 79.1 ps (derated; the lane's own sign-off reads 245.9 ps and 46.6 ps); open. Tenth pass: 681.3 ps, 122.4 ps | own script `make clock-insertion`, eleventh full pass, same views |
 | SLVT share | at most 32% | lane 16.27%, cluster 5.77% | own script `make slvt`, eleventh full pass |
 | Scan shift | every chain flushes | lane: 4 chains flush; cluster: 20 chains flush (16 lane chains of 1,923 or 1,924 flip-flops, 3 top chains of 3,581 or 3,582, 1 ring chain of 126) | own scripts `make scan-lane`, `make scan-cluster`, eleventh full pass |
@@ -67,6 +72,7 @@ full pass", [runs/eleventh_full_pass.rst](runs/eleventh_full_pass.rst); the clea
 | Top's own cells | about 15,000 | 50,712 synthesized, 45,755 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 65,274 placed | eleventh full pass, cluster's `size` |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; this pass is in
+[runs/lane_clock_trims.rst](runs/lane_clock_trims.rst), the eleventh in
 [runs/eleventh_full_pass.rst](runs/eleventh_full_pass.rst), the tenth in
 [runs/tenth_full_pass.rst](runs/tenth_full_pass.rst), the ninth in
 [runs/ninth_full_pass.rst](runs/ninth_full_pass.rst), the eighth in
@@ -89,6 +95,11 @@ Closed at this stage:
   against 2%), power, crossings, equivalence, the gate-level runs and `levels`.
 - The top's clock taps measured on the routed extraction and brought together by a scripted ECO stage, which
   also repairs slow register clock pins, slew and hold on the extracted wires and routes only what it changed.
+- Flat timing across both levels: every slack passes in both modes at SS, TT and FF, and the script passes,
+  since every crossing between `core_clk` and `ring_clk` is shown to end under its `set_max_delay` (eleventh
+  pass's views).
+- The lane's clock measured on its routed extraction and trimmed by a scripted ECO stage, in two rounds:
+  sign-off's skew 46.6 to 40.7 ps, with the lane still at SIGNOFF PASS.
 - The outlines: the lane at 53% and the cluster at 5:3 with every SRAM upright, both within the
   specification's goals; the floorplan check holds them in CI and rejects the fourth pass's 1.454 outline.
 - IR margin at 1.25 times the virus power, lane and top added, within 3% on both rails; both rails' maps are
@@ -109,11 +120,11 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   item keeps the cluster at SIGNOFF OPEN and its `--release` run at SIGNOFF FAIL, so release 1.0 (4fccee8)
   hands off a cluster that is not signed off.
 - The clock insertion targets: port to registers 683.2 ps against 595 ps, skew 125.2 ps against 100 ps, the
-  lane pins at up to 346.6 ps against the re-derived 315 ps, and the lane's own skew 46.6 ps against 40 ps.
-- Flat timing: every slack passes, and the script still fails on the tool's warning 1010 (no common period
-  between `core_clk` and `ring_clk`), which it counts as a problem. From a reading of the constraints (not
-  traced in the tool): the crossings are bounded by `set_max_delay` from clock to clock, not by clock groups,
-  so the tool still relates the two clocks' edges.
+  lane pins at up to 346.6 ps against the re-derived 315 ps (eleventh pass). The lane's own skew is 40.7 ps
+  against 40 ps at FF after its clock ECO (33.0 ps at SS); the ECO trims by the SS arrivals alone.
+- The cluster has not been rebuilt on the lane with its clock ECO: its first try stopped in global routing
+  with EST-0104 (run record "Lane clock trims"), and the fix came after. Its figures, and the flat timing and
+  clock insertion figures, are those of the eleventh pass on the previous lane.
 - The power comparison of the top's own cells: the virus draws less than the sustained workload as whole-run
   averages (10.349 against 11.051 mW), more over the virus window (15.828 mW).
 - The clock tap ECO puts a clock buffer ahead of a single register on a delay net that is slow at SS but not
@@ -121,12 +132,13 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   registers read -6.4 ps of hold until the threshold-voltage ECO gave its launching register the RVT flavour
   (+3.4 ps, the worst hold of the run). The setup figure before the threshold-voltage ECO differs between the
   ECO's session (-10.7 ps) and the next session's extraction (-45.7 ps); the difference was not traced.
-- Repeated code: the clock tap ECO (`flow/vpu_cluster/clock_eco.tcl`) repeats the pin grouping of
-  `split_slow_clock_nets` (`flow/common/route_repairs.tcl`) and the changed-cell and legalization block of
-  `flow/common/route_eco.tcl` (the `duplicates` command, two pairs). Folding them into shared procedures edits
-  a file that every stage key from global routing on holds, at both levels, so it waits for the next rebuild.
+- Repeated code: the cluster's clock ECO (`flow/vpu_cluster/clock_eco.tcl`) repeats the pin grouping of
+  `split_slow_clock_nets` (`flow/common/route_repairs.tcl`). The changed-cell, legalization, repair and routing
+  steps that both clock ECOs and `flow/common/route_eco.tcl` share now stand in `flow/common/eco_route.tcl`
+  (`duplicates --change` finds nothing that this pass added).
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in dry runs on 52f357d and 3841b64 (clean clones, empty HOME, 19 and 18 minutes).
+- CI (`.ci/run`) passed in dry runs on 52f357d and 3841b64 (19 and 18 minutes) and on c05f84f (about 14 minutes
+  beside flow runs), each in a clean clone with an empty HOME.
 - The flow's stage timings in this pass ran beside sign-off runs on a shared machine, so they are longer than
   on an idle one.
 
@@ -146,7 +158,7 @@ The test command is `make ci` (CI runs it through `.ci/run`).
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at the lane beside the cluster's build and then at the cluster, every own script, and the results table `build/signoff/results.rst` (3 h 33 min after the lane's 46 min of stages, on 8 flow threads, in the eleventh full pass) |
 | `make model` | The Murphi models of the memory ordering (outside CI) |
 | `make xprop` | The four-state reset check in Icarus |
-| `make lane-gds`, `make lane-abstract`, `make cluster-gds` | Each level through synthesis, floorplan, placement, clock tree, global and detailed routing (the cluster then through its clock tap ECO, `make cluster-clock-eco`), threshold-voltage ECO, fill and GDS; the lane's abstract from its routed layout |
+| `make lane-gds`, `make lane-abstract`, `make cluster-gds` | Each level through synthesis, floorplan, placement, clock tree, global and detailed routing, its clock ECO on the routed extraction (`make lane-clock-eco`: trims on early leaves, two rounds; `make cluster-clock-eco`: delay buffers on early taps), threshold-voltage ECO, fill and GDS; the lane's abstract from its routed layout |
 | `make scan-lane`, `make scan-cluster`, `make flat-timing`, `make clock-insertion`, `make utilization`, `make slvt`, `make power-compare`, `make ir-margin` | The project's own scripts on the final layouts and sign-off's views |
 | `make lane-picture`, `make cluster-picture` | The layout pictures |
 | `make ir-maps` | Both rails' static IR maps of the cluster with each lane's own drop added, at 1.25 times the virus power, from both levels' sign-off runs, into `runs/` |
