@@ -525,7 +525,10 @@ the size bar is open; see the README), the lane's whole run, which is, the
 project's IR margin script on both, and the scan shift simulation of the
 final netlists; the timing views are those that ``make handoff`` wrote from
 the same databases. The rail current is the power at the virus over the
-supply of the slow corner, 0.63 V.
+supply of the slow corner, 0.63 V. These are the figures of release 1.0,
+whose views you receive. The later rebuild with the lane's clock ECO (run
+record "Lane clock trims") has not been handed off, and its figures are in
+the README.
 
 .. list-table:: Figures from the final sign-off run
    :header-rows: 1

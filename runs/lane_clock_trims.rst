@@ -194,3 +194,92 @@ Liberty views came out with the same SHA-256 as at 078a1be, so the lane's whole 
 stand for it. On that lane the project's utilization script reads 52.84% (rounds to 53%, passes), and the lane's
 four scan chains flush (``make scan-lane``).
 
+The cluster on the new lane
+---------------------------
+
+In the same clone the cluster was built from its floorplan on the new lane's abstract: floorplan to clock tree
+at c05f84f (09:54 to 10:17), global routing to GDS at 570a124 (12:15 to 13:32), 8 threads. The lane's views
+give its clock pin 219.2 to 282.1 ps of insertion at SS (eleventh pass 208.9 to 300.1 ps), and the tree stage
+balanced the top's flip-flops to the lanes' registers at 584.6 ps.
+
+- Clock tree: setup +20.0 ps at SS; lane pins within 2.4 ps (early) and 3.3 ps (late).
+- Global routing: no overflow (12.24%), 8 clock split buffers or stronger drivers, 42 clock gate enables
+  buffered; setup -1.1 ps and hold +1.0 ps on the routed estimate (eleventh pass +9.8 and +5.9 ps).
+- Detailed routing: 0 violations in 21 min 28 s (peak 11.7 GB).
+- Clock ECO (one round)::
+
+      7_clock_before: setup WNS -29.1 ps, TNS -249.3 ps; hold WNS -21.8 ps, TNS -1310.6 ps (extracted)
+      clock_eco: clock_gates_012870 32.7 ps early, 1 delay buffers ahead of it
+      clock_eco: 12 pins of clknet_4_0__leaf_u_vlu.u_staging.g_held[1].held_clk, up to 81.5 ps at SS, behind clock_eco_split_0
+      [INFO RSZ-0032] Inserted 52 hold buffers.
+      clock_eco: 0 violations after detailed routing
+      7_clock: setup WNS -13.5 ps, TNS -59.0 ps; hold WNS 3.1 ps, TNS 0.0 ps (extracted)
+
+  The threshold-voltage stage's own extraction read the same -13.5 ps before its swaps, where the eleventh
+  pass's read -45.7 ps against the ECO's -10.7 ps; the difference did not recur, and its cause stays untraced.
+- Threshold-voltage ECO: 24 SLVT swaps, setup +10.1 ps, hold +3.1 ps at FF (extracted).
+
+The cluster's whole run and the project's scripts
+-------------------------------------------------
+
+``signoff run signoff/vpu_cluster.toml -j 10 --record`` (13:35 to 14:44)::
+
+    SIGNOFF OPEN vpu_cluster (not signed off): 28 passed; open: size; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eleventh pass
+     - This pass
+   * - Setup, worst (func SS)
+     - +10.2 ps
+     - +10.1 ps (``u_vsu.rx_read[3]`` into the low store staging register file)
+   * - Hold, worst (FF)
+     - +3.4 ps
+     - +3.1 ps
+   * - Clock slew at TT
+     - 47.5 ps
+     - 48.9 ps
+   * - Clock latency at SS, skew, port skew
+     - 552.0, 121.3 and 31.8 ps
+     - 542.1, 79.1 and 32.9 ps
+   * - IR drop, VDD and VSS
+     - 1.836% and 1.834%
+     - 1.836% and 1.833%
+   * - Power under the virus (SS)
+     - 281.1 mW
+     - 281.7 mW
+   * - Flat timing (own script)
+     - every slack passes; script fails on warning 1010
+     - PASS: setup +5.8 ps (inside a lane), hold +3.1 ps at FF
+   * - Clock insertion, port to registers (own script, derated)
+     - 683.2 ps
+     - 645.9 ps against 595 ps
+   * - Skew across lanes and top (own script, derated)
+     - 125.2 ps
+     - 94.5 ps against 100 ps, passes
+   * - Port to lane pins; spread
+     - 346.6 ps; 12.2 ps
+     - 330.1 ps against 315 ps; 4.3 ps
+   * - Lane pin to registers; skew inside a lane
+     - 303 ps; 79.1 ps
+     - 285 ps against 250 ps; 48.2 ps against 40 ps
+   * - IR margin at 1.25 x (own script)
+     - 2.702% and 2.672%
+     - 2.763% and 2.663%
+   * - Power comparison of the top's own cells (own script)
+     - 10.349 against 11.051 mW, fails
+     - 10.169 against 10.865 mW, fails (15.592 mW over the virus window)
+
+The other own scripts pass: both levels' scan chains flush, SLVT 16.25% (lane) and 5.77% (cluster), the
+lane's utilization 52.84%, the four-state reset check. The results table (``signoff/scripts/results.py``) says
+"not signed off", since the cluster is OPEN and the clock insertion and power comparison scripts fail.
+
+What this pass did not do: the cluster's ``--release`` run and ``make handoff`` were not run on this build, so
+release 1.0 and its views stay those of 4fccee8; the build ran stage by stage in the eleventh pass's clone
+(``make lane-gds lane-abstract``, ``make cluster-gds bumps-check``, the two whole runs and each own script),
+not as one ``make signoff`` from an empty ``build/``. The lane picture (``runs/lane.png``) and the cluster
+picture (``runs/cluster.png``) and both IR maps come from this pass's final databases and runs.
+

@@ -6,20 +6,20 @@ vpu_cluster,bench_store_bits_per_cycle,128
 vpu_cluster,bench_virus_window_end_ns,5588.33
 vpu_cluster,bench_virus_window_start_ns,1808.33
 vpu_cluster,bench_vmac_cycles,16
-vpu_cluster,cell_area_um2,9541.62
+vpu_cluster,cell_area_um2,9498.74
 vpu_cluster,core_area_um2,152992
 vpu_cluster,die_area_um2,153866
 vpu_cluster,die_aspect,1.67064
 vpu_cluster,excepted_endpoints,954
 vpu_cluster,exceptions,22
-vpu_cluster,hold_slack_ns,0.003409
+vpu_cluster,hold_slack_ns,0.003128
 vpu_cluster,max_delays_ns,33.0518
 vpu_cluster,period_ns,1.01725
-vpu_cluster,power_mw,281.07
-vpu_cluster,setup_slack_ns,0.010162
+vpu_cluster,power_mw,281.669
+vpu_cluster,setup_slack_ns,0.010134
 vpu_cluster,synth_cells,50712
 vpu_cluster,timed_endpoints,47202
-vpu_cluster,wire_length_um,666427
+vpu_cluster,wire_length_um,664848
 vpu_lane,bench_chain_va_cycles,8
 vpu_lane,bench_chain_vd_cycles,6
 vpu_lane,bench_load_bits_per_cycle,128
@@ -27,16 +27,16 @@ vpu_lane,bench_store_bits_per_cycle,128
 vpu_lane,bench_virus_window_end_ns,5588.33
 vpu_lane,bench_virus_window_start_ns,1808.33
 vpu_lane,bench_vmac_cycles,16
-vpu_lane,cell_area_um2,10597.7
+vpu_lane,cell_area_um2,10626.8
 vpu_lane,core_area_um2,22238.6
 vpu_lane,die_area_um2,22581.7
 vpu_lane,die_aspect,0.500127
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,4
-vpu_lane,hold_slack_ns,0.01152
+vpu_lane,hold_slack_ns,0.008115
 vpu_lane,period_ns,1.01725
-vpu_lane,power_mw,57.9857
-vpu_lane,setup_slack_ns,0.015137
+vpu_lane,power_mw,58.1951
+vpu_lane,setup_slack_ns,0.005831
 vpu_lane,synth_cells,73022
 vpu_lane,timed_endpoints,32352
-vpu_lane,wire_length_um,547021
+vpu_lane,wire_length_um,547199

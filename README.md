@@ -10,28 +10,26 @@ and placed four times in `vpu_cluster`). The specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed cluster of the eleventh full pass, 507 x 303 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
+![Routed cluster of the twelfth full pass, 507 x 303 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
 
 ## Status
 
-**The lane is signed off. The cluster's last whole run, that of release 1.0 (commit 4fccee8), gives SIGNOFF
-OPEN: every check passes but `size`, which stands in `signoff/pending`, so the cluster in that release is not
-signed off: its `--release` run fails on that bar.**
+**The lane is signed off. The cluster's whole run gives SIGNOFF OPEN: every check passes but `size`, which
+stands in `signoff/pending`, so the cluster is not signed off. Release 1.0 (commit 4fccee8) is unchanged; the
+figures below are this twelfth pass's, built at 570a124.**
 In this twelfth full pass the lane gained a clock ECO on its routed wires (trims ahead of early leaves and
-stronger bank clock buffers, `flow/vpu_lane/clock_eco.tcl`) and was rebuilt from its detailed route. It gives
+stronger bank clock buffers, `flow/vpu_lane/clock_eco.tcl`), was rebuilt from its detailed route, and gives
 SIGNOFF PASS in its whole run (28 checks) and in its `--release` run (29), with sign-off's skew down from
-46.6 to 40.7 ps (still over the plan's 40 ps at FF, 33.0 ps at SS; pending row `lane_skew`). The flat timing
-script now proves that every crossing between `core_clk` and `ring_clk` ends under its `set_max_delay`
-before it lets the tool's warning 1010 stand, and passes on the eleventh pass's views. The cluster's first
-rebuild on the new lane stopped in global routing with the tool's EST-0104 (a clock driver resized outside
-the resizer's incremental parasitics). The fix is in `flow/common/route_repairs.tcl`, the lane built again
-after it came out byte for byte the same, and the cluster has not yet been rebuilt on it, so the cluster's
-figures below remain those of the eleventh pass, built on the previous lane. The cluster's open item there is
-`size`: the synthesized top has 45,755 logic cells, and sign-off's bar is 45,000 (1.5 times the locked
-30,000). The design is neither padded nor cut to meet it, and the locked cell limits are themselves twice
-the requirements' estimates (pending rows `vpu_cluster:size:cells` and `locked_cells`). Run records "Lane
-clock trims", [runs/lane_clock_trims.rst](runs/lane_clock_trims.rst), and "Eleventh full pass",
-[runs/eleventh_full_pass.rst](runs/eleventh_full_pass.rst).
+46.6 to 40.7 ps (still over the plan's 40 ps at FF, 33.0 ps at SS; pending row `lane_skew`). The cluster was
+built again from its floorplan on the new lane in the eleventh pass's clone and gives SIGNOFF OPEN with 28
+checks passing (setup +10.1 ps, hold +3.1 ps at FF, clock slew 48.9 ps, IR drop 1.836% and 1.833% against
+2%, DRC and LVS among them). Across both levels the skew falls from 125.2 to 94.5 ps and now meets the 100 ps
+target; insertion falls from 683.2 to 645.9 ps against 595 ps (open). The flat timing script now proves that
+every crossing between `core_clk` and `ring_clk` ends under its `set_max_delay` and passes. The cluster's
+open item is `size`: the synthesized top has 45,755 logic cells, and sign-off's bar is 45,000 (1.5 times the
+locked 30,000). The design is neither padded nor cut to meet it, and the locked cell limits are themselves
+twice the requirements' estimates (pending rows `vpu_cluster:size:cells` and `locked_cells`). Run record
+"Lane clock trims", [runs/lane_clock_trims.rst](runs/lane_clock_trims.rst).
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
@@ -42,34 +40,34 @@ clock trims", [runs/lane_clock_trims.rst](runs/lane_clock_trims.rst), and "Eleve
 | Lane static IR drop | 0.4% per rail (the lane's share) | 0.375% VDD (2.36 mV), 0.297% VSS (1.87 mV) at the bank clock buffer `clock_bank_500`, now a BUFx16f (eleventh pass 0.325% and 0.304%) | same run |
 | Lane power under the virus, SS | (for IR) | 58.20 mW (internal 35.98, switching 10.51, leakage 1.71, banks 31.91) | same run |
 | Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 250.3 ps at SS, skew **40.7 ps** at FF (33.0 ps at SS, 36.3 ps at TT; over 40, open; eleventh pass 46.6 ps), clock slew 55.6 ps | same run |
-| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 15.103 against 10.603 mW (1.42 x), PASS; top's own cells on the routed cluster 10.349 against 11.051 mW on whole runs, FAIL, and 15.828 mW over the virus window (open) | own script `power_compare.py` per level (`make power-compare` runs both), eleventh full pass (`make signoff`), final databases |
+| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 15.262 against 10.750 mW (1.42 x), PASS; top's own cells on the routed cluster 10.169 against 10.865 mW on whole runs, FAIL, and 15.592 mW over the virus window (open) | own script `make power-compare`, twelfth full pass, final databases |
 | Lane routing, DRC, LVS, electrical, mutants | pass | pass | same run |
-| Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | eleventh full pass, cluster's whole run, `goals` |
-| Cluster global route | no overflow, setup near 0 | no overflow (12.26%); setup +9.8 ps, hold +5.9 ps at FF (tenth pass +8.8 and +12.3 ps), with a 35% slew margin | 4fccee8, eleventh full pass, clean clone |
-| Cluster detailed route | 0 violations | 0 after the first route (24 min 32 s, 8 threads, peak 11.8 GB) and after the clock tap ECO's route of the changed nets; 0 antenna violations; no DRT-0073 | 4fccee8, eleventh full pass, clean clone |
-| Cluster clock taps after routing | gated and ungated top registers together | the west column's gate tap 42.0 ps ahead of the register taps on extraction (setup -29.3 ps, hold -25.0 ps before the ECO); one delay buffer, 4 clock buffers ahead of slow register clock pins and 107 hold cells, then only the changed nets routed: setup -10.7 ps, hold -6.4 ps before the threshold-voltage ECO | 4fccee8, eleventh full pass, clock tap ECO stage |
-| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup +10.2 ps, hold +3.4 ps at FF (36 SLVT swaps, 1 RVT swap) | 4fccee8, eleventh full pass, threshold-voltage ECO |
-| Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC, LVS, routing, grid, IR, power, clocks, electrical, slack, crossings, equivalence, RTL, gate-level runs 24 of 24, mutants, levels among them); `size` open | 4fccee8, eleventh full pass, `make signoff` (`signoff run signoff/vpu_cluster.toml -j 10 --record`) |
-| Cluster, `--release` run | nothing open | SIGNOFF FAIL on `size` under the release bars | 4fccee8, eleventh full pass, `signoff run signoff/vpu_cluster.toml --release -j 5`, beside the whole run |
-| Hand-off views | every view built, the folder's own check passes | both GDS (the cluster's with the lanes merged in), LEFs, Liberty at SS/TT/FF, netlists with and without physical cells, SPEF at SS/TT/FF, SDC for `func` and `shift` and the IR maps in `build/handoff`; `check_handoff.py`: PASS, 4,159 checks | `make handoff` after `make signoff` in the clean clone, eleventh full pass |
-| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+10.2 ps** at func SS (`u_vsu.rx_read[0]` into the low store staging register file); hold **+3.4 ps** at FF (+18.4 ps at SS) | same whole run |
-| Cluster clocks, sign-off | slew 60 ps, port skew | clock slew **47.5 ps** at TT (`u_vfu.out_end_q`); port skew 31.8 ps, latency 552.0 ps at SS, skew 121.3 ps (tenth pass: slew 79.6 ps, fail) | same whole run |
-| Cluster electrical, sign-off | no slew, capacitance or fanout violation | passes, 13 of 13 items (tenth pass: two pins over 320 ps on long M2 nets) | same whole run |
+| Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | 570a124, twelfth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`), `goals` |
+| Cluster global route | no overflow, setup near 0 | no overflow (12.24%); setup -1.1 ps, hold +1.0 ps at FF on the routed estimate (eleventh pass +9.8 and +5.9 ps) | 570a124, twelfth full pass |
+| Cluster detailed route | 0 violations | 0 after the first route (21 min 28 s, 8 threads, peak 11.7 GB) and after the clock ECO's route of the changed nets; no DRT-0073 | 570a124, twelfth full pass |
+| Cluster clock taps after routing | gated and ungated top registers together | the west column's gate tap 32.7 ps ahead of the register taps on extraction (setup -29.1 ps, hold -21.8 ps before the ECO); one delay buffer, one clock buffer ahead of 12 slow register clock pins and 52 hold cells, then only the changed nets routed: setup -13.5 ps, hold +3.1 ps | 570a124, twelfth full pass, clock ECO stage |
+| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup +10.1 ps, hold +3.1 ps at FF (24 SLVT swaps) | 570a124, twelfth full pass, threshold-voltage ECO |
+| Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC, LVS, routing, grid, IR, power, clocks, electrical, slack, crossings, equivalence, RTL, gate-level runs 24 of 24, mutants, levels among them); `size` open | 570a124, twelfth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`) |
+| Cluster, `--release` run | nothing open | not run in this pass; the eleventh pass's gave SIGNOFF FAIL on `size` alone | 4fccee8, eleventh full pass |
+| Hand-off views | every view built, the folder's own check passes | not rebuilt in this pass; the eleventh pass's `make handoff` built every view of release 1.0 and its check passed (4,159 checks) | 4fccee8, eleventh full pass |
+| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+10.1 ps** at func SS (`u_vsu.rx_read[3]` into the low store staging register file); hold **+3.1 ps** at FF (+13.9 ps at TT, +16.7 ps at SS) | same whole run |
+| Cluster clocks, sign-off | slew 60 ps, port skew | clock slew **48.9 ps** at TT (`u_vlu.u_staging.g_held[0].beat[83]`); port skew 32.9 ps, latency 542.1 ps at SS, skew 79.1 ps (eleventh pass 121.3 ps) | same whole run |
+| Cluster electrical, sign-off | no slew, capacitance or fanout violation | passes, 13 of 13 items | same whole run |
 | Cluster DRC and LVS, sign-off | clean | `drc` and `lvs` pass | same whole run |
-| Cluster static IR drop | 2.0% per rail (the top's share) | VDD 1.836%, VSS 1.834% (11.6 mV at `u_vsu.u_stage_high.u_mem`). Sign-off counts each SRAM at its Liberty power plus the specification's figure, so the figure errs high | same whole run |
-| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.702%, VSS 2.672%, PASS; the maps' worst point 2.42% and 2.45% at `u_lane_0/clock_bank_499` ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, eleventh full pass (`make signoff`), on both whole runs |
-| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | **PASS**: setup +10.2 ps at func SS, hold +3.4 ps at FF in func and shift (+18.4 ps at SS); each lane's reset and count-clear pin at least 84.8 ps of hold slack; every crossing between `core_clk` and `ring_clk` under its `set_max_delay` (34 and 50 setup ends, no hold end), so the tool's warning 1010 stands | own script `make flat-timing` at 38a094d on the eleventh full pass's views of both whole runs (the cluster as in release 1.0, the lane before its clock ECO) |
-| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 683.2 ps; 125.2 ps; lane pins up to 346.6 ps, 12.2 ps apart (passes); lane pin to registers 303 ps and skew inside a lane 79.1 ps (derated; the lane's own sign-off reads 245.9 ps and 46.6 ps); open. Tenth pass: 681.3 ps, 122.4 ps | own script `make clock-insertion`, eleventh full pass, same views |
-| SLVT share | at most 32% | lane 16.27%, cluster 5.77% | own script `make slvt`, eleventh full pass |
-| Scan shift | every chain flushes | lane: 4 chains flush; cluster: 20 chains flush (16 lane chains of 1,923 or 1,924 flip-flops, 3 top chains of 3,581 or 3,582, 1 ring chain of 126) | own scripts `make scan-lane`, `make scan-cluster`, eleventh full pass |
+| Cluster static IR drop | 2.0% per rail (the top's share) | VDD 1.836%, VSS 1.833% (11.6 mV at `u_vsu.u_stage_high.u_mem`). Sign-off counts each SRAM at its Liberty power plus the specification's figure, so the figure errs high | same whole run |
+| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.763%, VSS 2.663%, PASS; the maps' worst point 2.49% and 2.45% in `u_lane_0` at (63.1, 295.1) um ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, twelfth full pass, on both whole runs |
+| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | **PASS**: setup +5.8 ps at func SS (inside a lane), hold +3.1 ps at FF in func and shift (+16.7 ps at SS); each lane's reset and count-clear pin at least 86.1 ps of setup and 83.1 ps of hold slack; every crossing between `core_clk` and `ring_clk` under its `set_max_delay` (34 and 50 setup ends, no hold end), so the tool's warning 1010 stands | own script `make flat-timing`, twelfth full pass, on both whole runs' views |
+| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 645.9 ps (open); skew **94.5 ps** (passes); lane pins up to 330.1 ps (open), 4.3 ps apart (passes); lane pin to registers 285 ps and skew inside a lane 48.2 ps, set by the banks' clock pins (derated; the lane's own sign-off reads 250.3 ps and 40.7 ps). Eleventh pass: 683.2 ps, 125.2 ps | own script `make clock-insertion`, twelfth full pass, same views |
+| SLVT share | at most 32% | lane 16.25%, cluster 5.77% | own script `make slvt`, twelfth full pass |
+| Scan shift | every chain flushes | lane: 4 chains flush; cluster: 20 chains flush | own scripts `make scan-lane`, `make scan-cluster`, twelfth full pass |
 | 128-element VMAC | 16 cycles | 16 cycles | sign-off bench, eleventh full pass |
 | Load stream | 128 bits per cycle | 128 | sign-off bench, eleventh full pass |
 | Store stream | 128 bits per cycle | 128 | sign-off bench, eleventh full pass |
 | MAC-to-MAC chaining | at most 9 cycles | 8 as `va`, 6 as `vd` | sign-off bench, eleventh full pass |
 | Power virus bank duty | 100% read and write, every bank | 100% on all 16 banks | 019eded, `+test=virus` |
 | Coverage, lines and branches | at least 90% | cluster 99.8% and 99.4%, lane 99.8% and 99.1% | eleventh full pass, both whole runs |
-| Lane cells | about 28,000 | 73,022 synthesized | eleventh full pass, lane's `size` |
-| Top's own cells | about 15,000 | 50,712 synthesized, 45,755 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 65,274 placed | eleventh full pass, cluster's `size` |
+| Lane cells | about 28,000 | 73,022 synthesized | twelfth full pass, lane's `size` |
+| Top's own cells | about 15,000 | 50,712 synthesized, 45,755 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 64,846 placed | twelfth full pass, cluster's `size` |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; this pass is in
 [runs/lane_clock_trims.rst](runs/lane_clock_trims.rst), the eleventh in
@@ -91,20 +89,21 @@ Closed at this stage:
 - The lane: SIGNOFF PASS in one whole run and in a `--release` run on the committed RTL, with IR drop, its own
   clock tree and 53% utilization; the clean build gave its layout byte for byte again.
 - The cluster: every sign-off check but `size` passes in one whole run, among them DRC, LVS, routing, clocks
-  (clock slew 47.5 ps), electrical, slack (setup +10.2 ps, hold +3.4 ps at FF), IR drop (1.84% on each rail
-  against 2%), power, crossings, equivalence, the gate-level runs and `levels`.
+  (clock slew 48.9 ps), electrical, slack (setup +10.1 ps, hold +3.1 ps at FF), IR drop (1.84% on each rail
+  against 2%), power, crossings, equivalence, the gate-level runs and `levels` (twelfth pass, on the new lane).
 - The top's clock taps measured on the routed extraction and brought together by a scripted ECO stage, which
   also repairs slow register clock pins, slew and hold on the extracted wires and routes only what it changed.
 - Flat timing across both levels: every slack passes in both modes at SS, TT and FF, and the script passes,
   since every crossing between `core_clk` and `ring_clk` is shown to end under its `set_max_delay` (eleventh
-  pass's views).
+  and twelfth passes' views).
+- The clock skew across lanes and top: 94.5 ps against 100 ps on flat extracted timing (twelfth pass).
 - The lane's clock measured on its routed extraction and trimmed by a scripted ECO stage, in two rounds:
   sign-off's skew 46.6 to 40.7 ps, with the lane still at SIGNOFF PASS.
 - The outlines: the lane at 53% and the cluster at 5:3 with every SRAM upright, both within the
   specification's goals; the floorplan check holds them in CI and rejects the fourth pass's 1.454 outline.
 - IR margin at 1.25 times the virus power, lane and top added, within 3% on both rails; both rails' maps are
   committed.
-- Both levels' scan chains flush; the SLVT share is 16.27% (lane) and 5.77% (cluster) against 32%.
+- Both levels' scan chains flush; the SLVT share is 16.25% (lane) and 5.77% (cluster) against 32%.
 - Every testbench run passes on the RTL, and sign-off's `lock`, `design`, `bench` and `coverage` pass at both
   levels, in CI. The memory ordering is model-checked (`make model`), and each review finding has its
   covering run ([doc/design_review.rst](doc/design_review.rst)).
@@ -119,23 +118,24 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   Nothing was padded or cut, and the locked cell limits are twice the estimates (`signoff/pending`). This one
   item keeps the cluster at SIGNOFF OPEN and its `--release` run at SIGNOFF FAIL, so release 1.0 (4fccee8)
   hands off a cluster that is not signed off.
-- The clock insertion targets: port to registers 683.2 ps against 595 ps, skew 125.2 ps against 100 ps, the
-  lane pins at up to 346.6 ps against the re-derived 315 ps (eleventh pass). The lane's own skew is 40.7 ps
-  against 40 ps at FF after its clock ECO (33.0 ps at SS); the ECO trims by the SS arrivals alone.
-- The cluster has not been rebuilt on the lane with its clock ECO: its first try stopped in global routing
-  with EST-0104 (run record "Lane clock trims"), and the fix came after. Its figures, and the flat timing and
-  clock insertion figures, are those of the eleventh pass on the previous lane.
+- The clock insertion targets: port to registers 645.9 ps against 595 ps, the lane pins at up to 330.1 ps
+  against the re-derived 315 ps, and 285 ps from a lane pin to its registers against 250 ps, with 48.2 ps of
+  skew inside a lane that the banks' clock pins set. The lane's own skew at sign-off is 40.7 ps against 40 ps
+  at FF (33.0 ps at SS); its clock ECO trims by the SS arrivals alone.
 - The power comparison of the top's own cells: the virus draws less than the sustained workload as whole-run
-  averages (10.349 against 11.051 mW), more over the virus window (15.828 mW).
-- The clock tap ECO puts a clock buffer ahead of a single register on a delay net that is slow at SS but not
-  at TT (two of its four this pass); the repair then timed that buffer's nets without wires, and one of those
-  registers read -6.4 ps of hold until the threshold-voltage ECO gave its launching register the RVT flavour
-  (+3.4 ps, the worst hold of the run). The setup figure before the threshold-voltage ECO differs between the
-  ECO's session (-10.7 ps) and the next session's extraction (-45.7 ps); the difference was not traced.
+  averages (10.169 against 10.865 mW), more over the virus window (15.592 mW).
+- The cluster's `--release` run and `make handoff` were not run on this pass's build; release 1.0 and its
+  hand-off views remain those of 4fccee8. This pass's build ran stage by stage in the eleventh pass's clone,
+  not as one `make signoff` from an empty `build/` (run record "Lane clock trims").
+- The clock tap ECO's hold repair times new buffers' nets without wires (eleventh pass: -6.4 ps of hold until
+  the threshold-voltage ECO). The eleventh pass's difference between the ECO's setup figure (-10.7 ps) and the
+  next session's (-45.7 ps) did not recur (-13.5 ps in both) and was not traced.
 - Repeated code: the cluster's clock ECO (`flow/vpu_cluster/clock_eco.tcl`) repeats the pin grouping of
-  `split_slow_clock_nets` (`flow/common/route_repairs.tcl`). The changed-cell, legalization, repair and routing
-  steps that both clock ECOs and `flow/common/route_eco.tcl` share now stand in `flow/common/eco_route.tcl`
-  (`duplicates --change` finds nothing that this pass added).
+  `split_slow_clock_nets` (`flow/common/route_repairs.tcl`). The changed-cell and legalization steps now stand
+  in `flow/common/eco_route.tcl`, but `duplicates --change --base 135d999` finds two pairs that this pass added:
+  the session opening and the repair and routing steps of the lane's clock ECO against the cluster's, and the
+  opening against `flow/common/vt_eco.tcl`. Folding them in changes the lane's clock ECO inputs, so it waits
+  for the next rebuild.
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
 - CI (`.ci/run`) passed in dry runs on 52f357d and 3841b64 (19 and 18 minutes) and on c05f84f (about 14 minutes
   beside flow runs), each in a clean clone with an empty HOME.
