@@ -51,7 +51,8 @@ Command port
 A command is one 128-bit word transferred when ``cmd_valid`` and
 ``cmd_ready`` are both high at a rising edge of ``core_clk``. Commands are
 executed in the order they arrive. ``cmd_ready`` is low while the 4-entry
-command queue is full.
+command queue is full. A ``FETCH`` that waits for room in the completion queue
+keeps its command queue entry.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +122,9 @@ Each ``FETCH`` completes exactly once, in command order, with one 32-bit
 completion word, transferred when ``cmp_valid`` and ``cmp_ready`` are both
 high. A block completes when every instruction of it has retired in all four
 lanes and every write response for its stores has arrived. Other commands
-give no completion.
+give no completion. A block starts only while fewer than four earlier blocks
+are running or hold a completion word not yet taken, the word offered on
+``cmp_data`` included. Until then its ``FETCH`` waits.
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +327,13 @@ by the integrator to normal non-cacheable memory.
    * - Unit stride
      - INCR bursts of up to 16 beats of 16 bytes (``size`` = 4), never
        crossing a 4 KiB boundary. ARID 0 for every load burst. A start that
-       is not 16-byte aligned begins with a partial beat, and the write strobes
-       mark exactly the elements below the vector length.
+       is not 16-byte aligned begins with a partial beat, and its AR or AW
+       carries the address rounded down to 16 bytes. The write strobes mark
+       exactly the elements below the vector length.
    * - Constant stride and indexed
      - One 4-byte transfer (``len`` = 0, ``size`` = 2) per element. Loads use
-       ARIDs 1 to 15 in turn.
+       ARIDs 1 to 15 in turn, running on across loads and blocks and starting
+       at 1 after a core reset.
 
 Reads may have several bursts outstanding. Write data is never sent ahead of
 its AW. A ``SLVERR`` or ``DECERR`` read response still delivers its data
@@ -358,8 +363,9 @@ response.
    * - 4 to 7
      - Write data, high byte first (writes only)
 
-A node that receives a request with a hop count above zero forwards it to
-``ring_out`` with the count decremented, two ``ring_clk`` cycles later. A
+A node that receives a request with a hop count above zero passes it on to
+``ring_out`` two ``ring_clk`` cycles later, byte for byte and whatever its
+length, with only the hop count changed (decremented). A
 node that receives a request with a hop count of zero takes it, does the
 access and sends an 8-byte response in its place. A response is forwarded
 unchanged. The chip's two clusters are therefore reached at hop counts 0 and
@@ -374,14 +380,14 @@ unchanged. The chip's two clusters are therefore reached at hop counts 0 and
    * - 0
      - Zero
    * - 1
-     - ``[7]`` 1; ``[6]`` write flag of the request; ``[1:0]`` status: 0 done, 1 core domain in reset
+     - ``[7]`` 1; ``[6]`` write flag of the request; ``[5:2]`` zero; ``[1:0]`` status: 0 done, 1 core domain in reset
    * - 2, 3
      - Register byte address
    * - 4 to 7
      - Read data (the write data for a write), high byte first
 
-A request that ends before its length (4 bytes for a read, 8 for a write) is
-discarded and not answered. Bytes beyond the length are ignored.
+A request for this node that ends before its length (4 bytes for a read, 8
+for a write) is discarded and not answered. Bytes beyond the length are ignored.
 
 Registers
 ---------
@@ -401,7 +407,8 @@ Addresses not listed read as zero and ignore writes.
      - Reads 0x4E565055
    * - 0x004
      - ``STATUS``
-     - ``[0]`` a block is in flight; ``[1]`` a bus error has been seen;
+     - ``[0]`` a block has started and not yet completed (Completion port),
+       or a lane still holds an instruction; ``[1]`` a bus error has been seen;
        ``[2]`` an illegal instruction has been seen. Bits 1 and 2 clear when
        written with 1.
    * - 0x008
@@ -410,17 +417,20 @@ Addresses not listed read as zero and ignore writes.
        activity counter, and reads as 0
    * - 0x00C
      - ``SCRATCH``
-     - Read and write, no function
+     - Read and write, no function, reset value 0
    * - 0x010
      - ``CYCLES``
      - ``core_clk`` cycles while the counters run
    * - 0x100 + 0x20 L + 4 b
      - ``BANK_READS``
      - Lane ``L``, bank ``b`` (0 to 3): cycles in which the bank was read
-       while the counters run, 16 bits
+       while the counters run, 16 bits, wrapping
    * - 0x110 + 0x20 L + 4 b
      - ``BANK_WRITES``
-     - Lane ``L``, bank ``b``: cycles in which the bank was written, 16 bits
+     - Lane ``L``, bank ``b``: cycles in which the bank was written, 16 bits,
+       wrapping
+
+``ID``, ``CYCLES`` and the bank counters ignore writes.
 
 Reset behaviour
 ---------------
@@ -447,9 +457,13 @@ lane reaches the running top. The first command can be accepted at the ninth
 ``core_clk`` edge after ``core_rst_n`` rises.
 
 A ring reset (``ring_rst_n`` low) resets only the ring engine. The
-configuration registers keep their values. A packet that passes the node
-during its reset is lost, and ``ring_out_valid`` stays low. After the reset
-ends the node ignores ``ring_in`` until it has seen ``ring_in_valid`` low.
+configuration registers keep their values. The ring reset takes effect at the
+first ``ring_clk`` edge after ``ring_rst_n`` falls, so a packet that the node
+is sending is cut there. A packet that passes the node during its reset is
+lost, and ``ring_out_valid`` stays low. After the reset ends the node ignores
+``ring_in`` until it has seen ``ring_in_valid`` low. The node takes a request
+whose first byte is sampled at the fourth ``ring_clk`` edge after
+``ring_rst_n`` rises or later, and drops an earlier one without an answer.
 
 Where requests meet
 -------------------
@@ -475,8 +489,9 @@ Where requests meet
    * - Ring access during a core reset
      - Response with status 1
    * - ``cmp_valid`` held with ``cmp_ready`` low
-     - Later blocks keep running; completions wait in order in a 4-entry
-       queue, and the next ``FETCH`` waits when it is full
+     - Later blocks keep running and their completions wait in order. A
+       ``FETCH`` waits while four earlier blocks are running or hold a word not
+       yet taken (Completion port).
 
 Lane partition boundary
 -----------------------

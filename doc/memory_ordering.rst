@@ -47,7 +47,8 @@ address, which only delays the other unit and never lets an access through. Sequ
 are 128 or more apart. A unit can run far ahead of the other when the other
 waits on a slow access, so each unit also exports the sequence number of its
 oldest operation (the oldest table entry, or the one at its input), and a unit
-does not accept an operation that is 64 to 127 ahead of it. Because ``vfu``
+does not accept an operation that is 64 to 127 ahead of it. Below this
+limit, how far a unit runs ahead of the other is free. Because ``vfu``
 dispatches in program order into input queues of two entries, the distance
 grows by at most a few per accepted operation and never jumps past this
 window.
