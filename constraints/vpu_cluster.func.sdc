@@ -86,12 +86,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1017.253 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# core_rst_n and ring_rst_n are asserted asynchronously and released through each domain's two-flop reset
-# synchronizer (Nottoway-VPU interface, Reset behaviour), so they are asynchronous inputs. Their budgets count
-# from the clock's edge at its port rather than from the registers' mean arrival, since the bounds below leave
-# clock latency out, and a budget from the mean arrival would carry that latency into the arrival. Each keeps a
-# bound of one period of its clock from the port, and has no hold or removal check, which has no meaning for an
-# input that the clock does not launch.
+# core_rst_n and ring_rst_n are asserted asynchronously and released through two-flop reset synchronizers
+# (Nottoway-VPU interface, Reset behaviour), ring_rst_n on both clocks, so they are asynchronous inputs. Their
+# budgets count from the clock's edge at its port rather than from the registers' mean arrival, since the bounds
+# below leave clock latency out, and a budget from the mean arrival would carry that latency into the arrival.
+# Each keeps a bound of one period of its clock from the port, and has no hold or removal check, which has no
+# meaning for an input that the clock does not launch.
 set_input_delay -clock core_clk -max 510 [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk -max 510 [get_ports ring_rst_n]

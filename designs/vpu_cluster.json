@@ -84,10 +84,10 @@
       "+test=stride",
       "+test=chain",
       "+test=barrier",
-      "+test=axi",
-      "+test=tail",
+      "+test=axi,axi_wfirst",
+      "+test=tail,zero_length",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring,ring_reset_race",
       "+test=ring"
     ]
   },

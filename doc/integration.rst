@@ -368,11 +368,13 @@ counted in ``core_clk`` edges after ``core_rst_n`` rises.
 
 No port therefore accepts a transfer while any logic behind it is in reset,
 and no stale credit or retirement from a lane reaches the running top. A
-ring request that reaches the core domain during a core reset receives a
-response with status 1.
+ring request that reaches the core domain during a core reset, or that a core
+reset cuts short, receives a response with status 1 and was not performed, so
+the ring master can repeat it once the cluster is out of reset.
 
-``ring_rst_n`` resets only the ring node. The configuration registers live in
-the core domain and keep their values. A packet that passes a node in reset
+``ring_rst_n`` resets only the ring node and, through a synchronizer of its
+own on ``core_clk``, the core domain's side of the ring handshake. The
+configuration registers live in the core domain and keep their values. A packet that passes a node in reset
 is lost and ``ring_out_valid`` stays low, so a ring reset of either copy
 also drops packets for the copy behind it, and the ring master times out.
 After its reset ends the node ignores ``ring_in`` until it has seen

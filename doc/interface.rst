@@ -335,8 +335,9 @@ by the integrator to normal non-cacheable memory.
        ARIDs 1 to 15 in turn, running on across loads and blocks and starting
        at 1 after a core reset.
 
-Reads may have several bursts outstanding. Write data is never sent ahead of
-its AW. A ``SLVERR`` or ``DECERR`` read response still delivers its data
+Reads may have several bursts outstanding. Write data does not wait for
+``AWREADY``: the W beats of a burst can be sent before, with or after its AW,
+and bursts keep their AW order on the W channel. A ``SLVERR`` or ``DECERR`` read response still delivers its data
 beats, which are written to the register; the block then completes with the
 bus error bit set.
 
@@ -380,7 +381,7 @@ unchanged. The chip's two clusters are therefore reached at hop counts 0 and
    * - 0
      - Zero
    * - 1
-     - ``[7]`` 1; ``[6]`` write flag of the request; ``[5:2]`` zero; ``[1:0]`` status: 0 done, 1 core domain in reset
+     - ``[7]`` 1; ``[6]`` write flag of the request; ``[5:2]`` zero; ``[1:0]`` status: 0 done, 1 not performed because of a core reset
    * - 2, 3
      - Register byte address
    * - 4 to 7
@@ -388,6 +389,11 @@ unchanged. The chip's two clusters are therefore reached at hop counts 0 and
 
 A request for this node that ends before its length (4 bytes for a read, 8
 for a write) is discarded and not answered. Bytes beyond the length are ignored.
+
+Status 1 means that the access was not performed: a write changed no register,
+and the read data is zero. Status 0 means that it was performed, and a read
+returns the register's value at that time, even if a core reset follows before
+the response is sent.
 
 Registers
 ---------
@@ -440,8 +446,8 @@ reset value, including the registers above. The instruction memory keeps its
 contents. Commands, blocks and AXI transactions in flight
 are lost, and no completion is given for them. The AXI subordinate must be
 reset with the cluster. The ring engine keeps running, and a ring request that
-reaches the core domain while the top's logic is in reset receives a response
-with status 1. However short the pulse on ``core_rst_n``, that span covers at
+reaches the core domain while the top's logic is in reset, or that a core
+reset cuts short, receives a response with status 1. However short the pulse on ``core_rst_n``, that span covers at
 least six ``core_clk`` edges.
 
 ``cmd_ready`` and ``cmp_valid`` are cleared by the first ``core_clk`` edge
@@ -456,8 +462,9 @@ any logic behind it is in reset, and no stale credit or retirement from a
 lane reaches the running top. The first command can be accepted at the ninth
 ``core_clk`` edge after ``core_rst_n`` rises.
 
-A ring reset (``ring_rst_n`` low) resets only the ring engine. The
-configuration registers keep their values. The ring reset takes effect at the
+A ring reset (``ring_rst_n`` low) resets only the ring engine, including the
+core domain's side of its handshake. The configuration registers keep their
+values. The ring reset takes effect at the
 first ``ring_clk`` edge after ``ring_rst_n`` falls, so a packet that the node
 is sending is cut there. A packet that passes the node during its reset is
 lost, and ``ring_out_valid`` stays low. After the reset ends the node ignores

@@ -256,9 +256,12 @@ These points were open in the interface contract and were decided as follows.
   the table, with ``err_block`` of that operation.
 - A store of length 0 gives one ``done_valid`` with no error, so that the
   completion count of its block is met.
-- An AW is sent only when every beat of its burst is in the store staging, so
-  a burst never waits for lane data on the W channel. A W beat is read from
-  the staging only after its AW has been accepted.
+- An AW is queued only when every beat of its burst is in the store staging,
+  so a burst never waits for lane data on the W channel. Its W beats are read
+  from the staging as soon as the AW is queued, without waiting for
+  ``AWREADY``, because a subordinate can wait for ``WVALID`` before it asserts
+  ``AWREADY`` (AMBA AXI protocol specification, write transaction
+  dependencies). The ordering holds act on the AW.
 - Unit-stride bursts end at every 256-byte boundary as well as after 16 beats,
   which keeps them inside 4 KiB without a 4 KiB test in the address loop.
 - A staging read never takes slots of two operations, so an operation with an

@@ -46,7 +46,8 @@ Levels, clocks and modes
    * - Resets
      - ``core_rst_n``, ``ring_rst_n``
      - Active low, asserted asynchronously, released through a two-flop
-       synchronizer in each domain
+       synchronizer in each domain. ``ring_rst_n`` also has one on
+       ``core_clk`` for the core side of the ring handshake.
    * - Modes
      - ``func``, ``shift``
      - ``shift`` has ``scan_en`` = 1 and ``test_mode`` = 1, with both clocks

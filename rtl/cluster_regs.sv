@@ -5,6 +5,7 @@ module cluster_regs
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        access_rst_n,
 
   // access from the ring clock domain
   input  logic                        access_req,
@@ -12,6 +13,7 @@ module cluster_regs
   input  logic [15:0]                 access_addr,
   input  logic [31:0]                 access_wdata,
   output logic                        access_ack,
+  output logic                        access_done,
   output logic [31:0]                 access_rdata,
 
   // status
@@ -43,7 +45,7 @@ module cluster_regs
 
   sync_bit u_req_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (access_rst_n),
     .data_in  (access_req),
     .data_out (req_sync)
   );
@@ -58,7 +60,7 @@ module cluster_regs
   logic        start;
   logic [3:0]  wait_count;
 
-  assign start = state == REG_IDLE && req_sync;
+  assign start = state == REG_IDLE && req_sync && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,30 +91,43 @@ module cluster_regs
   assign hit_lane = addr_q[15:7] == 9'd2 && addr_q[1:0] == 2'b00;
   assign lane_index = addr_q[6:5];
 
-  // sequence the access
+  // Sequence the access. The handshake runs on through a core reset, so that a request found while the top
+  // logic is in reset, or one that a reset cuts short, is acknowledged as not done, and the acknowledge
+  // and read data of one already done stay as they are until the ring drops its request.
   logic        write_strobe;
   logic        read_strobe;
   logic [31:0] rdata_q;
   logic        ack_q;
+  logic        done_q;
   logic [31:0] read_value;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!access_rst_n) begin
       state <= REG_IDLE;
       wait_count <= '0;
       ack_q <= 1'b0;
+      done_q <= 1'b0;
     end else begin
       unique case (state)
         REG_IDLE: begin
           wait_count <= '0;
-          if (req_sync) begin
+          if (req_sync && rst_n) begin
             state <= REG_LANE;
+          end else if (req_sync) begin
+            ack_q <= 1'b1;
+            done_q <= 1'b0;
+            state <= REG_DONE;
           end
         end
         REG_LANE: begin
           // finish at once unless a lane counter is on its way
-          if (!hit_lane || write_q || wait_count == COUNTER_WAIT) begin
+          if (!rst_n) begin
             ack_q <= 1'b1;
+            done_q <= 1'b0;
+            state <= REG_DONE;
+          end else if (!hit_lane || write_q || wait_count == COUNTER_WAIT) begin
+            ack_q <= 1'b1;
+            done_q <= 1'b1;
             state <= REG_DONE;
           end
           wait_count <= wait_count + 1'b1;
@@ -227,14 +242,15 @@ module cluster_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!access_rst_n) begin
       rdata_q <= '0;
-    end else if (read_strobe) begin
+    end else if (read_strobe && rst_n) begin
       rdata_q <= read_value;
     end
   end
 
   assign access_ack = ack_q;
+  assign access_done = done_q;
   assign access_rdata = rdata_q;
 
 endmodule

@@ -12,7 +12,8 @@ module reset_ctrl (
   output logic axi_read_enable,
   output logic axi_write_enable,
   output logic core_ready,
-  output logic ring_sync_rst_n
+  output logic ring_sync_rst_n,
+  output logic access_rst_n
 );
 
   // Release points in edges after the synchronizer output rises. The lanes
@@ -41,6 +42,14 @@ module reset_ctrl (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
     .rst_out_n (ring_sync_rst_n)
+  );
+
+  // The core side of the ring handshake is reset with the ring, not the core, so that an access under way
+  // gets its answer across a core reset
+  sync_reset u_access_sync (
+    .clk       (core_clk),
+    .rst_in_n  (ring_rst_n),
+    .rst_out_n (access_rst_n)
   );
 
   // count edges since the synchronizer released
@@ -81,14 +90,10 @@ module reset_ctrl (
   assign port_enable = port_enable_q;
 
   // The AXI handshakes fall with the reset itself, before any clock edge, and rise with the port enable. The
-  // read channels (in vlu) and the write channels (in vsu) stand at opposite ends of the south edge, some 450 um
-  // apart and far from the core reset's synchronizer, so each group has its own copy of the synchronizer and an
-  // enable register cleared by that copy, both placed by their loads beside the group's ports, and the copy's
-  // output gates the enable register's. A copy releases within one edge of u_core_sync, and the enable's input
-  // (the count's release point) stays 0 for at least four edges after that, so each copy's enable rises on the
-  // same edge as port_enable and falls with the reset itself: the same waveform as the synchronizer's output
-  // gating port_enable. The eighth full pass gated the
-  // ports with u_core_sync's output through 600 um of buffered wire, -56.7 ps at global routing.
+  // read channels (in vlu) and the write channels (in vsu) stand at opposite ends of the south edge, far from
+  // u_core_sync, so each group has its own copy of the synchronizer beside its ports. A copy releases within one
+  // edge of u_core_sync, and the release point stays 0 for at least four edges after that, so each enable rises
+  // on the same edge as port_enable.
   logic axi_read_sync_rst_n;
   logic axi_write_sync_rst_n;
   logic axi_read_enable_q;
@@ -106,7 +111,7 @@ module reset_ctrl (
     .rst_out_n (axi_write_sync_rst_n)
   );
 
-  always_ff @(posedge core_clk or negedge axi_read_sync_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!axi_read_sync_rst_n) begin
       axi_read_enable_q <= 1'b0;
     end else begin
@@ -114,7 +119,7 @@ module reset_ctrl (
     end
   end
 
-  always_ff @(posedge core_clk or negedge axi_write_sync_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!axi_write_sync_rst_n) begin
       axi_write_enable_q <= 1'b0;
     end else begin
@@ -122,10 +127,7 @@ module reset_ctrl (
     end
   end
 
-  // The copy's output gates its enable as well, so the handshakes are low from the reset's first instant
-  // whatever state the enable register starts in: its clear acts on the copy's falling edge, which a copy that
-  // starts low never makes (the lane's gate-level runs of the ninth pass, from random starts, saw arvalid at 1
-  // in cycle 0 without this gate).
+  // Gate each enable with its copy's output, so that the handshakes fall with the reset itself
   assign axi_read_enable = axi_read_sync_rst_n && axi_read_enable_q;
   assign axi_write_enable = axi_write_sync_rst_n && axi_write_enable_q;
 

@@ -16,6 +16,7 @@ module ring_node (
   output logic [15:0] access_addr,
   output logic [31:0] access_wdata,
   input  logic        access_ack,
+  input  logic        access_done,
   input  logic [31:0] access_rdata,
   input  logic        core_ready
 );
@@ -188,6 +189,8 @@ module ring_node (
             access_state <= ACCESS_START;
           end
         end
+        // Answer status 1 here only for a request not yet raised. Once raised, the core side decides, and
+        // access_done comes with the acknowledge.
         ACCESS_START: begin
           if (!core_ready_sync) begin
             status_q <= 2'd1;
@@ -201,13 +204,14 @@ module ring_node (
         ACCESS_WAIT: begin
           if (ack_sync) begin
             req_q <= 1'b0;
-            status_q <= 2'd0;
-            response_data_q <= request_write_q ? request_data_q : access_rdata;
-            access_state <= ACCESS_RESPOND;
-          end else if (!core_ready_sync) begin
-            req_q <= 1'b0;
-            status_q <= 2'd1;
-            response_data_q <= request_write_q ? request_data_q : '0;
+            status_q <= access_done ? 2'd0 : 2'd1;
+            if (request_write_q) begin
+              response_data_q <= request_data_q;
+            end else if (access_done) begin
+              response_data_q <= access_rdata;
+            end else begin
+              response_data_q <= '0;
+            end
             access_state <= ACCESS_RESPOND;
           end
         end

@@ -110,7 +110,7 @@ module vlu
   assign op_ready = room && !too_far;
   assign accept = op_valid && op_ready;
   assign entries_next = entries + (PTR_BITS+1)'(accept) - (PTR_BITS+1)'(retire);
-  assign retire = t_valid[retire_ptr] && t_ordered[retire_ptr] && t_issued[retire_ptr];
+  assign retire = t_valid[retire_ptr] && t_range_ok[retire_ptr] && t_ordered[retire_ptr] && t_issued[retire_ptr];
 
   // decode the accepted operation
   logic        op_unit;

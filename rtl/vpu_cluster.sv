@@ -78,6 +78,7 @@ module vpu_cluster
   logic axi_read_enable;
   logic axi_write_enable;
   logic ring_rst_sync_n;
+  logic access_rst_n;
   logic core_ready;
 
   reset_ctrl u_reset_ctrl (
@@ -91,7 +92,8 @@ module vpu_cluster
     .axi_read_enable (axi_read_enable),
     .axi_write_enable(axi_write_enable),
     .core_ready      (core_ready),
-    .ring_sync_rst_n (ring_rst_sync_n)
+    .ring_sync_rst_n (ring_rst_sync_n),
+    .access_rst_n    (access_rst_n)
   );
 
   // command queue
@@ -387,6 +389,7 @@ module vpu_cluster
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
   logic        access_ack;
+  logic        access_done;
   logic [31:0] access_rdata;
 
   ring_node u_ring_node (
@@ -401,6 +404,7 @@ module vpu_cluster
     .access_addr    (access_addr),
     .access_wdata   (access_wdata),
     .access_ack     (access_ack),
+    .access_done    (access_done),
     .access_rdata   (access_rdata),
     .core_ready     (core_ready)
   );
@@ -413,11 +417,13 @@ module vpu_cluster
   cluster_regs u_cluster_regs (
     .clk             (core_clk),
     .rst_n           (top_rst_n),
+    .access_rst_n    (access_rst_n),
     .access_req      (access_req),
     .access_write    (access_write),
     .access_addr     (access_addr),
     .access_wdata    (access_wdata),
     .access_ack      (access_ack),
+    .access_done     (access_done),
     .access_rdata    (access_rdata),
     .block_in_flight (block_in_flight),
     .lane_busy       (lane_sts_busy),

@@ -902,18 +902,7 @@ module vsu
     end
   end
 
-  // Write data reads the staging only after its own AW has been taken
-  logic [7:0] aw_sent;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_sent <= '0;
-    end else if (aw_fire) begin
-      aw_sent <= aw_sent + aw_out[8:1] + 8'd1;
-    end
-  end
-
-  logic [7:0]  read_total;
+  // W side
   logic [3:0]  w_mask;
   logic [5:0]  s_read_ptr;
   logic        w_read;
@@ -923,15 +912,14 @@ module vsu
   logic [1:0]  wq_count;
   logic        w_last_beat;
 
-  assign w_read = (aw_sent != read_total) && b_count != '0
-                  && (2'(wq_count) + 2'(w_inflight) <= 2'd2);
+  // A burst's data is all staged before its AW is queued, so its W beats can go ahead of the AW
+  assign w_read = b_count != '0 && (2'(wq_count) + 2'(w_inflight) <= 2'd2);
   assign w_last_beat = b_beat == b_len[b_read] - 5'd1;
   assign w_mask = (b_beat == '0 ? b_first_mask[b_read] : 4'b1111) & (w_last_beat ? b_last_mask[b_read] : 4'b1111);
   assign b_pop = w_read && w_last_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_total <= '0;
       s_read_ptr <= '0;
       b_beat <= '0;
       w_inflight <= 1'b0;
@@ -940,7 +928,6 @@ module vsu
       s_count <= '0;
     end else begin
       if (w_read) begin
-        read_total <= read_total + 8'd1;
         s_read_ptr <= s_read_ptr + 6'd1;
         b_beat <= w_last_beat ? '0 : b_beat + 5'd1;
       end
@@ -1088,7 +1075,7 @@ module vsu
   logic retire_store;
 
   assign retire_store = t_kind[retire_ptr] != KIND_FORWARD;
-  assign retire = t_valid[retire_ptr]
+  assign retire = t_valid[retire_ptr] && t_range_ok[retire_ptr]
                   && t_consumed[retire_ptr] && t_aw_done[retire_ptr]
                   && t_bs[retire_ptr] == t_aws[retire_ptr];
 

@@ -75,14 +75,15 @@ reason = "write IDs, the low bit of each response and RLAST carry nothing the cl
 
 # Register ring crossings (Nottoway-VPU interface, Register ring). The ring node raises access_req with the
 # address, write flag and data held until the acknowledge; the core side takes them when the request has
-# passed its two-flop synchronizer, and returns access_rdata with access_ack, which the ring side
-# synchronizes before it takes the data.
+# passed its two-flop synchronizer, and returns access_rdata and access_done with access_ack, which the ring
+# side synchronizes before it takes them. The core side of the handshake is reset with the ring, so a core
+# reset leaves the acknowledge, the done flag and the read data as they are.
 [[crossing]]
 scheme = "synchroniser"
 from = ["access_req_reg"]
 to = ["u_cluster_regs.u_req_sync.stage1_reg"]
-gated_by = ["top_rst_n_reg"]
-reason = "request of the ring handshake, cleared with the core side's synchronous reset"
+gated_by = ["access_rst_n_reg"]
+reason = "request of the ring handshake, cleared with the handshake's synchronous reset, which is the ring reset synchronized to core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,9 +98,9 @@ reason = "held by the ring side from before the request until the acknowledge, t
 
 [[crossing]]
 scheme = "qualified"
-from = ["access_rdata[*]_reg"]
-to = ["u_ring_node.response_data_q[*]_reg"]
-reason = "held by the core side with the acknowledge, taken when the synchronized acknowledge arrives"
+from = ["access_rdata[*]_reg", "access_done_reg"]
+to = ["u_ring_node.response_data_q[*]_reg", "u_ring_node.status_q[*]_reg"]
+reason = "held by the core side from before the acknowledge rises until the ring drops its request, and reset only with the ring, taken when the synchronized acknowledge arrives"
 
 # Reset inputs, each into its own synchronizer (Nottoway-VPU interface, Clocks and resets)
 [[crossing]]
@@ -113,5 +114,6 @@ reason = "asynchronous assertion, synchronized release on core_clk; the core syn
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["ring_rst_sync_n_reg", "u_reset_ctrl.u_ring_sync.stage1_n_reg"]
-reason = "asynchronous assertion, synchronized release on ring_clk"
+to = ["ring_rst_sync_n_reg", "u_reset_ctrl.u_ring_sync.stage1_n_reg",
+      "access_rst_n_reg", "u_reset_ctrl.u_access_sync.stage1_n_reg"]
+reason = "asynchronous assertion, synchronized release on ring_clk for the ring node and on core_clk for the core side of the ring handshake"

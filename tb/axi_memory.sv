@@ -73,6 +73,7 @@ module axi_memory (
   bit          random_timing = 0;
   bit          interleave = 0;
   bit          pulse_stalls = 0;
+  bit          write_first = 0;
   int          read_latency_max = 0;
   int          write_delay_max = 0;
   int          write_delay = 0;
@@ -90,6 +91,9 @@ module axi_memory (
   burst_t writes [$];
   burst_t responses [$];
   beat_t  beats [$];
+
+  // W beats taken ahead of their AW, as data, strobes and last
+  logic [144:0] early_beats [$];
   logic [31:0] next_tag = 0;
   logic [31:0] burst_tag_sent = '0;
   logic [63:0] now;
@@ -101,6 +105,7 @@ module axi_memory (
   int r_mid_beats = 0;
   longint hold_release = 0;
   int w_mid_beats = 0;
+  int w_early_beats = 0;
   int b_count = 0;
   logic [63:0] last_transfer = '0;
 
@@ -264,6 +269,8 @@ module axi_memory (
     if (reads.size() != 0)
       text = {text, $sformatf(", oldest read ID %0d at 0x%08h beat %0d of %0d, rvalid %0d rready %0d",
                               reads[0].id, reads[0].addr, reads[0].beat, reads[0].len + 1, rvalid, rready)};
+    text = {text, $sformatf(", %0d W beats ahead of their AW, awvalid %0d awready %0d wvalid %0d wready %0d",
+                            early_beats.size(), awvalid, awready, wvalid, wready)};
     return text;
   endfunction
 
@@ -271,11 +278,16 @@ module axi_memory (
     return responses.size();
   endfunction
 
+  function automatic int stray_beats();
+    return early_beats.size();
+  endfunction
+
   function automatic void drop_all();
     reads.delete();
     writes.delete();
     responses.delete();
     beats.delete();
+    early_beats.delete();
     ar_held = 0;
     aw_held = 0;
     w_held = 0;
@@ -287,6 +299,42 @@ module axi_memory (
 
   function automatic bit stalled_write();
     return pulse_stalls && (now % 89) < 10;
+  endfunction
+
+  // one W beat into the oldest burst that still wants beats
+  function automatic void take_write_beat(logic [127:0] data, logic [15:0] strb, logic last);
+    burst_t burst;
+    beat_t beat;
+    logic [31:0] address;
+    address = beat_address(writes[0], int'(writes[0].beat));
+    if (last != (writes[0].beat == writes[0].len))
+      fail($sformatf("WLAST %0d on beat %0d of len %0d", last, writes[0].beat, writes[0].len));
+    for (int n = 0; n < 4; n++) begin
+      if (strb[4*n +: 4] != 4'h0 && strb[4*n +: 4] != 4'hF)
+        fail($sformatf("WSTRB 0x%04h splits an element", strb));
+    end
+    if (writes[0].size == 3'd2 && (strb & ~(16'hF << (4 * address[3:2]))) != 0)
+      fail($sformatf("WSTRB 0x%04h outside the lane of address 0x%08h", strb, address));
+    if (writes[0].size == 3'd4 && writes[0].beat == 0 && (strb & ((16'd1 << address[3:0]) - 1)) != 0)
+      fail($sformatf("WSTRB 0x%04h below start address 0x%08h", strb, address));
+    if (in_error_region(address)) begin
+      writes[0].error = 1;
+    end else begin
+      beat.tag = writes[0].tag;
+      beat.word = address[15:4];
+      beat.data = data;
+      beat.strb = strb;
+      beats.push_back(beat);
+    end
+    if (writes[0].beat != writes[0].len && writes[0].len != 0)
+      w_mid_beats++;
+    if (writes[0].beat == writes[0].len) begin
+      burst = writes.pop_front();
+      burst.due = now + 64'(random_timing ? below(write_delay_max + 1) : write_delay);
+      responses.push_back(burst);
+    end else begin
+      writes[0].beat++;
+    end
   endfunction
 
   // nothing is driven or accepted while the cluster is in reset
@@ -303,7 +351,7 @@ module axi_memory (
 
   always @(posedge clk or negedge rst_n) begin
     burst_t burst;
-    beat_t beat;
+    logic [144:0] early;
     int index;
     logic [31:0] address;
     if (!rst_n) begin
@@ -364,44 +412,21 @@ module axi_memory (
         burst.size = awsize;
         writes.push_back(burst);
         aw_count++;
+
+        // bind beats taken ahead of this AW
+        while (early_beats.size() != 0 && writes.size() != 0) begin
+          early = early_beats.pop_front();
+          take_write_beat(early[144:17], early[16:1], early[0]);
+        end
       end
 
-      // write data goes to the oldest burst that still wants beats
-      if (wvalid && writes.size() == 0 && !awvalid)
-        fail("W valid ahead of its AW");
+      // write data goes to the oldest burst that still wants beats, or waits for its AW
       if (wvalid && wready) begin
-        if (writes.size() == 0) begin
-          fail("W beat with no AW accepted");
+        if (writes.size() != 0) begin
+          take_write_beat(wdata, wstrb, wlast);
         end else begin
-          address = beat_address(writes[0], int'(writes[0].beat));
-          if (wlast != (writes[0].beat == writes[0].len))
-            fail($sformatf("WLAST %0d on beat %0d of len %0d", wlast, writes[0].beat, writes[0].len));
-          for (int n = 0; n < 4; n++) begin
-            if (wstrb[4*n +: 4] != 4'h0 && wstrb[4*n +: 4] != 4'hF)
-              fail($sformatf("WSTRB 0x%04h splits an element", wstrb));
-          end
-          if (writes[0].size == 3'd2 && (wstrb & ~(16'hF << (4 * address[3:2]))) != 0)
-            fail($sformatf("WSTRB 0x%04h outside the lane of address 0x%08h", wstrb, address));
-          if (writes[0].size == 3'd4 && writes[0].beat == 0 && (wstrb & ((16'd1 << address[3:0]) - 1)) != 0)
-            fail($sformatf("WSTRB 0x%04h below start address 0x%08h", wstrb, address));
-          if (in_error_region(address)) begin
-            writes[0].error = 1;
-          end else begin
-            beat.tag = writes[0].tag;
-            beat.word = address[15:4];
-            beat.data = wdata;
-            beat.strb = wstrb;
-            beats.push_back(beat);
-          end
-          if (writes[0].beat != writes[0].len && writes[0].len != 0)
-            w_mid_beats++;
-          if (writes[0].beat == writes[0].len) begin
-            burst = writes.pop_front();
-            burst.due = now + 64'(random_timing ? below(write_delay_max + 1) : write_delay);
-            responses.push_back(burst);
-          end else begin
-            writes[0].beat++;
-          end
+          early_beats.push_back({wdata, wstrb, wlast});
+          w_early_beats++;
         end
       end
 
@@ -465,8 +490,16 @@ module axi_memory (
 
       // ready for the next cycle
       arready <= !stalled_read() && (!random_timing || chance(ready_percent));
-      awready <= !stalled_write() && (!random_timing || chance(ready_percent));
-      wready <= !stalled_write() && (!random_timing || chance(ready_percent));
+      if (write_first) begin
+        // A subordinate may wait for WVALID before it asserts AWREADY (AMBA AXI
+        // protocol specification, write transaction dependencies), so this
+        // mode takes an AW only once some of its data has arrived.
+        awready <= early_beats.size() != 0 && (!random_timing || chance(ready_percent));
+        wready <= 1;
+      end else begin
+        awready <= !stalled_write() && (!random_timing || chance(ready_percent));
+        wready <= !stalled_write() && (!random_timing || chance(ready_percent));
+      end
     end
   end
 

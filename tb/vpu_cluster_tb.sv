@@ -13,6 +13,10 @@ module vpu_cluster_tb;
   localparam int OUTCOME_RESPONSE = 0;
   localparam int OUTCOME_TIMEOUT = 1;
   localparam int OUTCOME_UNCLAIMED = 2;
+  localparam int ANSWER_NOT_DONE = 0;
+  localparam int ANSWER_DONE = 1;
+  localparam int ANSWER_DONE_CLEARED = 2;
+  localparam int ANSWER_WRONG = 3;
 
   // run settings
   string  test = "sustained";
@@ -375,6 +379,15 @@ module vpu_cluster_tb;
     return word;
   endfunction
 
+  function automatic logic [127:0] cmd_sreg(int number, logic [63:0] value);
+    logic [127:0] word;
+    word = '0;
+    word[127:124] = CMD_WRITE_SREG;
+    word[82:80] = 3'(number);
+    word[63:0] = value;
+    return word;
+  endfunction
+
   function automatic logic [127:0] cmd_imem(int address, logic [63:0] instruction);
     logic [127:0] word;
     word = '0;
@@ -392,6 +405,13 @@ module vpu_cluster_tb;
     word[52:48] = 5'(va);
     word[47:43] = 5'(vb);
     word[38:36] = 3'(areg);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] instr_scalar(logic [5:0] opcode, int vd, int va, int vb, int sreg, int areg);
+    logic [63:0] word;
+    word = instr(opcode, vd, va, vb, areg);
+    word[41:39] = 3'(sreg);
     return word;
   endfunction
 
@@ -463,6 +483,8 @@ module vpu_cluster_tb;
     int mismatches;
     if (completions != expected_completions)
       fail($sformatf("%0d completions, expected %0d", completions, expected_completions));
+    if (u_mem.stray_beats() != 0)
+      fail($sformatf("case %s: %0d W beats never matched by an AW", name, u_mem.stray_beats()));
     mismatches = u_mem.compare();
     if (mismatches != 0)
       fail($sformatf("case %s: %0d memory words differ from mem_expect", name, mismatches));
@@ -1163,64 +1185,515 @@ module vpu_cluster_tb;
       fail("block completed while lane 1 still waited for its load data");
   endtask
 
-  // run selection
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", case_dir));
-    note($sformatf("test %s, core_clk period %0.6f ns", test, period_ns));
-    case (test)
+  // Directed programs. Each command is queued with its effect on a model of
+  // the vector registers and of u_mem.expected that runs loads and stores one
+  // at a time in program order, as they behave at the ports (Nottoway-VPU
+  // interface, Memory ordering).
+  logic [31:0] model_vreg [0:31][0:127];
+  logic [31:0] model_areg [0:7];
+  logic [63:0] model_sreg [0:7];
+  logic [63:0] model_imem [0:255];
+  int          program_commands = 0;
+  int          program_fetches = 0;
+  int          program_tag = 0;
+  int          dump_slot = 0;
+
+  function automatic logic [31:0] model_load(logic [31:0] address);
+    return u_mem.expected[address[15:4]][32*address[3:2] +: 32];
+  endfunction
+
+  function automatic void model_store(logic [31:0] address, logic [31:0] value);
+    u_mem.expected[address[15:4]][32*address[3:2] +: 32] = value;
+  endfunction
+
+  function automatic void model_execute(logic [63:0] instruction, int length);
+    logic [5:0] opcode;
+    int vd;
+    int vb;
+    logic [31:0] base;
+    logic [31:0] stride;
+    opcode = instruction[63:58];
+    vd = int'(instruction[57:53]);
+    vb = int'(instruction[47:43]);
+    base = model_areg[instruction[38:36]];
+    stride = model_sreg[instruction[41:39]][31:0];
+    for (int e = 0; e < length; e++) begin
+      case (opcode)
+        OP_VLD: model_vreg[vd][e] = model_load(base + 32'(4 * e));
+        OP_VLDS: model_vreg[vd][e] = model_load(base + stride * 32'(e));
+        OP_VLDX: model_vreg[vd][e] = model_load(base + model_vreg[vb][e]);
+        OP_VST: model_store(base + 32'(4 * e), model_vreg[vd][e]);
+        OP_VSTS: model_store(base + stride * 32'(e), model_vreg[vd][e]);
+        OP_VSTX: model_store(base + model_vreg[vb][e], model_vreg[vd][e]);
+        default: fail($sformatf("directed program runs opcode 0x%02h at length %0d, which the model does not cover",
+                                opcode, length));
+      endcase
+    end
+  endfunction
+
+  function automatic void queue_command(logic [127:0] word);
+    u_cmd.cmds[program_commands] = word;
+    program_commands++;
+  endfunction
+
+  function automatic void queue_areg(int number, logic [31:0] value);
+    queue_command(cmd_areg(number, value));
+    model_areg[number] = value;
+  endfunction
+
+  function automatic void queue_sreg(int number, logic [63:0] value);
+    queue_command(cmd_sreg(number, value));
+    model_sreg[number] = value;
+  endfunction
+
+  function automatic void queue_imem(int address, logic [63:0] instruction);
+    queue_command(cmd_imem(address, instruction));
+    model_imem[address] = instruction;
+  endfunction
+
+  // run the block in the model as the command is queued
+  function automatic void queue_fetch(int address, int length);
+    int word;
+    program_tag++;
+    queue_command(cmd_fetch(address, length, 16'(program_tag)));
+    u_cmp.expected[program_fetches] = 32'(program_tag);
+    program_fetches++;
+    word = address;
+    for (int n = 0; n < 256 && model_imem[word][63:58] != OP_STOP; n++) begin
+      model_execute(model_imem[word], length);
+      word = (word + 1) % 256;
+    end
+  endfunction
+
+  // store a whole register to its own slot at 0x8000, through a0
+  function automatic void queue_dump(int register);
+    queue_imem(250, instr(OP_VST, register, 0, 0, 0));
+    queue_imem(251, instr(OP_STOP, 0, 0, 0, 0));
+    queue_areg(0, 32'h8000 + 32'h200 * 32'(dump_slot % 32));
+    queue_fetch(250, 128);
+    dump_slot++;
+  endfunction
+
+  task automatic run_program(string what);
+    u_cmd.count = program_commands;
+    u_cmp.expected_count = program_fetches;
+    note($sformatf("%s: %0d commands, %0d blocks", what, program_commands, program_fetches));
+    start_commands(1);
+    wait_case();
+    check_case(what);
+    program_commands = 0;
+    program_fetches = 0;
+  endtask
+
+  function automatic void clear_model_registers();
+    foreach (model_areg[i])
+      model_areg[i] = '0;
+    foreach (model_sreg[i])
+      model_sreg[i] = '0;
+  endfunction
+
+  // reset the core between programs, which keeps the vector registers and instruction memory
+  task automatic restart_core();
+    mid_cycle();
+    core_reset(period_ns * 12.0, "");
+    clear_model_registers();
+  endtask
+
+  // Subordinate that takes write data ahead of its AW and holds AWREADY
+  // until it has seen it. A manager that waits for AWREADY before WVALID
+  // never completes the store, and the watchdog ends the run.
+  task automatic run_axi_write_first();
+    u_mem.write_first = 1;
+    power_up("");
+    clear_model_registers();
+    foreach (model_imem[i])
+      model_imem[i] = '0;
+
+    // load v1 from a known pattern
+    for (int word = 0; word < 4; word++)
+      u_mem.mem[12'h200 + word] = {32'h9E3779B1 * 32'(4 * word + 3), 32'h9E3779B1 * 32'(4 * word + 2),
+                                   32'h9E3779B1 * 32'(4 * word + 1), 32'h9E3779B1 * 32'(4 * word)};
+    u_mem.keep_as_expected();
+    queue_areg(2, 32'h0000_2000);
+    queue_imem(0, instr(OP_VLD, 1, 0, 0, 2));
+    queue_imem(1, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(0, 16);
+    run_program("load of v1");
+
+    // store v1 from a fresh core reset
+    restart_core();
+    queue_areg(1, 32'h1000_0000);
+    queue_imem(0, instr(OP_VST, 1, 0, 0, 1));
+    queue_imem(1, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(0, 16);
+    run_program("store of v1 with AWREADY held for its data");
+    note($sformatf("%0d AW taken, %0d W beats ahead of their AW", u_mem.aw_count, u_mem.w_early_beats));
+
+    // run the random mix in the same mode
+    run_random("random_1", seed + 10);
+    note($sformatf("%0d AW taken in all, %0d W beats ahead of their AW", u_mem.aw_count, u_mem.w_early_beats));
+  endtask
+
+  // queue later accesses of every kind, at lengths 8 and 20
+  function automatic void queue_later_accesses(int part);
+    queue_areg(1, 32'h0000_1000);
+    queue_areg(4, 32'h0000_E000 + 32'h100 * 32'(part));
+    queue_areg(5, 32'h0000_2000 + 32'h200 * 32'(part));
+    queue_areg(6, 32'h0000_E800 + 32'h100 * 32'(part));
+    queue_sreg(4, 64'd8);
+    queue_imem(56, instr(OP_VLD, 13, 0, 0, 1));
+    queue_imem(57, instr(OP_VLDX, 14, 0, 9, 1));
+    queue_imem(58, instr_scalar(OP_VLDS, 15, 0, 0, 4, 1));
+    queue_imem(59, instr(OP_VST, 13, 0, 0, 4));
+    queue_imem(60, instr(OP_VSTX, 14, 0, 9, 5));
+    queue_imem(61, instr_scalar(OP_VSTS, 15, 0, 0, 4, 6));
+    queue_imem(62, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(56, 8);
+    queue_areg(1, 32'h0000_1400);
+    queue_fetch(56, 20);
+  endfunction
+
+  // Blocks of length 0 execute every instruction with no element and complete
+  // once. Each part starts from a core reset and ends with later accesses
+  // whose data is checked.
+  task automatic run_zero_length();
+    int registers [$];
+    power_up("");
+    clear_model_registers();
+    foreach (model_imem[i])
+      model_imem[i] = '0;
+
+    // write a pattern below 0x3800 and the index table at 0x3800
+    for (int word = 0; word < 12'h380; word++)
+      for (int q = 0; q < 4; q++)
+        u_mem.mem[word][32*q +: 32] = 32'h9E3779B1 * 32'(4 * word + q) ^ 32'h5BD1E995;
+    for (int e = 0; e < 128; e++)
+      u_mem.mem[12'h380 + e / 4][32*(e % 4) +: 32] = 32'((e * 37) % 128 * 4);
+    u_mem.keep_as_expected();
+
+    // fill v1 to v15, v9 with byte offsets for the indexed accesses
+    registers = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
+    foreach (registers[i]) begin
+      queue_imem(200 + 2 * i, instr(OP_VLD, registers[i], 0, 0, 1));
+      queue_imem(201 + 2 * i, instr(OP_STOP, 0, 0, 0, 0));
+      queue_areg(1, registers[i] == 9 ? 32'h3800 : 32'h200 * 32'(registers[i]));
+      queue_fetch(200 + 2 * i, 128);
+    end
+    run_program("register fill");
+
+    // follow two loads of length 0 with a load through a7
+    restart_core();
+    queue_areg(2, 32'h1000_0000);
+    queue_sreg(4, 64'd8);
+    queue_imem(0, instr(OP_VLD, 1, 0, 0, 2));
+    queue_imem(1, instr(OP_VLD, 1, 0, 0, 2));
+    queue_imem(2, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(0, 0);
+    queue_areg(7, 32'h1001_0000);
+    queue_imem(8, instr(OP_VLD, 3, 0, 0, 7));
+    queue_imem(9, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(8, 8);
+    queue_dump(1);
+    queue_dump(3);
+    run_program("two VLD of length 0, then VLD at length 8");
+
+    // follow two stores of length 0 with n stores
+    for (int n = 1; n <= 7; n++) begin
+      restart_core();
+      queue_areg(3, 32'h0000_D000);
+      queue_imem(16, instr(OP_VST, 2, 0, 0, 3));
+      queue_imem(17, instr(OP_VST, 2, 0, 0, 3));
+      queue_imem(18, instr(OP_STOP, 0, 0, 0, 0));
+      queue_fetch(16, 0);
+      for (int k = 0; k < n; k++) begin
+        queue_areg(5, 32'h0000_4000 + 32'h800 * 32'(n - 1) + 32'h100 * 32'(k));
+        queue_imem(20, instr(OP_VST, 1 + k, 0, 0, 5));
+        queue_imem(21, instr(OP_STOP, 0, 0, 0, 0));
+        queue_fetch(20, 8 + 4 * k);
+      end
+      run_program($sformatf("two VST of length 0, then %0d VST", n));
+    end
+
+    // follow each pair of length 0 with later accesses
+    for (int part = 0; part < 4; part++) begin
+      restart_core();
+      queue_areg(1, 32'h0000_1000);
+      queue_areg(3, 32'h0000_D000);
+      queue_sreg(4, 64'd8);
+      case (part)
+        0: begin
+          queue_imem(24, instr_scalar(OP_VSTS, 2, 0, 0, 4, 3));
+          queue_imem(25, instr_scalar(OP_VSTS, 2, 0, 0, 4, 3));
+        end
+        1: begin
+          queue_imem(24, instr(OP_VSTX, 2, 0, 9, 3));
+          queue_imem(25, instr(OP_VSTX, 2, 0, 9, 3));
+        end
+        2: begin
+          queue_imem(24, instr(OP_VLDX, 6, 0, 9, 1));
+          queue_imem(25, instr(OP_VLDX, 6, 0, 9, 1));
+        end
+        default: begin
+          queue_imem(24, instr(OP_VST, 2, 0, 0, 3));
+          queue_imem(25, instr(OP_VLDX, 7, 0, 9, 1));
+        end
+      endcase
+      queue_imem(26, instr(OP_STOP, 0, 0, 0, 0));
+      queue_fetch(24, 0);
+      queue_later_accesses(part);
+      if (part == 2)
+        queue_dump(6);
+      if (part == 3)
+        queue_dump(7);
+      case (part)
+        0: run_program("two VSTS of length 0, then later accesses");
+        1: run_program("two VSTX of length 0, then later accesses");
+        2: run_program("two VLDX of length 0, then later accesses");
+        default: run_program("VST and VLDX of length 0, then later accesses");
+      endcase
+    end
+
+    // mix blocks of length 0, their accesses kept apart by other instructions, with indexed blocks
+    restart_core();
+    queue_areg(1, 32'h0000_1000);
+    queue_areg(3, 32'h0000_D000);
+    queue_sreg(4, 64'd8);
+    queue_imem(40, instr(OP_VLDX, 13, 0, 9, 1));
+    queue_imem(41, instr(OP_VSTX, 13, 0, 9, 4));
+    queue_imem(42, instr(OP_STOP, 0, 0, 0, 0));
+    queue_imem(44, instr(OP_VLDX, 8, 0, 9, 1));
+    queue_imem(45, instr(OP_VADD, 10, 1, 2, 0));
+    queue_imem(46, instr(OP_VST, 2, 0, 0, 3));
+    queue_imem(47, instr_scalar(OP_VSPLAT, 11, 0, 0, 4, 0));
+    queue_imem(48, instr(OP_VSTX, 2, 0, 9, 3));
+    queue_imem(49, instr(OP_VMAC, 12, 1, 2, 0));
+    queue_imem(50, instr(OP_VLD, 8, 0, 0, 1));
+    queue_imem(51, instr(OP_VLDX, 8, 0, 9, 1));
+    queue_imem(52, instr_scalar(OP_VSTS, 2, 0, 0, 4, 3));
+    queue_imem(53, instr_scalar(OP_VLDS, 8, 0, 0, 4, 1));
+    queue_imem(54, instr(OP_STOP, 0, 0, 0, 0));
+    queue_areg(4, 32'h0000_3000);
+    queue_fetch(40, 16);
+    queue_fetch(44, 0);
+    queue_areg(4, 32'h0000_3200);
+    queue_fetch(40, 24);
+    queue_fetch(44, 0);
+    queue_fetch(44, 0);
+    queue_areg(4, 32'h0000_3400);
+    queue_fetch(40, 40);
+    queue_later_accesses(4);
+    queue_dump(8);
+    queue_dump(10);
+    queue_dump(11);
+    queue_dump(12);
+    run_program("length 0 between other instructions and indexed blocks");
+  endtask
+
+  // Core reset pulses against a ring access in flight. A status 1 answer
+  // means that the access was not performed, and a read then carries zero.
+  // Each pulse starts a whole number of core_clk edges plus a fraction of a
+  // period after the end of the request's last byte, so it never falls at a
+  // clock edge, and the ring and core clocks take another phase at every
+  // access.
+  task automatic pulse_after_request(int last_byte, int edges, real phase, real width_ns);
+    wait (u_master.position == last_byte);
+    wait (u_master.position == -1);
+    repeat (edges)
+      @(posedge core_clk);
+    #(period_ns * phase);
+    core_reset(width_ns, "");
+  endtask
+
+  task automatic ring_race_read(int edges, real phase, real width_ns, output int kind, output string answer);
+    int outcome;
+    logic [1:0] status;
+    logic [31:0] value;
+    fork
+      ring_access(0, 0, REG_ID, '0, -1, outcome, status, value);
+      pulse_after_request(3, edges, phase, width_ns);
+    join
+    answer = $sformatf("outcome %0d status %0d data 0x%08h", outcome, status, value);
+    if (outcome == OUTCOME_RESPONSE && status == 2'd1 && value == 32'h0)
+      kind = ANSWER_NOT_DONE;
+    else if (outcome == OUTCOME_RESPONSE && status == 2'd0 && value == CLUSTER_ID)
+      kind = ANSWER_DONE;
+    else
+      kind = ANSWER_WRONG;
+    repeat (16)
+      @(posedge core_clk);
+  endtask
+
+  // SCRATCH holds a third value before each write, so a write that was
+  // not performed and a reset that did not clear SCRATCH are told apart. A
+  // write done ahead of the pulse is then cleared by it, so status 0 may
+  // leave either the written value or the reset value.
+  task automatic ring_race_write(int edges, real phase, real width_ns, output int kind, output string answer);
+    int outcome;
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [31:0] scratch;
+    ring_write(0, REG_SCRATCH, 32'h5A5A5A5A);
+    fork
+      ring_access(0, 1, REG_SCRATCH, 32'hA500000C, -1, outcome, status, value);
+      pulse_after_request(7, edges, phase, width_ns);
+    join
+    repeat (16)
+      @(posedge core_clk);
+    ring_read(0, REG_SCRATCH, scratch);
+    answer = $sformatf("outcome %0d status %0d, SCRATCH then 0x%08h", outcome, status, scratch);
+    if (outcome == OUTCOME_RESPONSE && status == 2'd1 && scratch == 32'h0)
+      kind = ANSWER_NOT_DONE;
+    else if (outcome == OUTCOME_RESPONSE && status == 2'd0 && scratch == 32'hA500000C)
+      kind = ANSWER_DONE;
+    else if (outcome == OUTCOME_RESPONSE && status == 2'd0 && scratch == 32'h0)
+      kind = ANSWER_DONE_CLEARED;
+    else
+      kind = ANSWER_WRONG;
+  endtask
+
+  task automatic run_ring_reset_race();
+    real phases [0:3];
+    real widths [$];
+    int kinds [0:3];
+    int kind;
+    int wrong;
+    string answer;
+    power_up("");
+    phases = '{0.125, 0.375, 0.625, 0.875};
+    wrong = 0;
+
+    // pulse against a read of ID, 44 to 52 edges after its last byte
+    widths = '{period_ns * 0.4, period_ns * 1.0, period_ns * 3.5};
+    foreach (widths[w]) begin
+      kinds = '{0, 0, 0, 0};
+      for (int edges = 44; edges <= 52; edges++) begin
+        foreach (phases[p]) begin
+          ring_race_read(edges, phases[p], widths[w], kind, answer);
+          if (kind == ANSWER_WRONG && kinds[ANSWER_WRONG] < 4)
+            $display("ERROR ring read of ID with a %0.2f ns core reset %0.3f periods after the last byte: %s",
+                     widths[w], real'(edges) + phases[p], answer);
+          kinds[kind]++;
+        end
+      end
+      note($sformatf("ring read of ID, core reset pulses of %0.2f ns: %0d status 1, %0d done with the ID, %0d wrong",
+                     widths[w], kinds[ANSWER_NOT_DONE], kinds[ANSWER_DONE], kinds[ANSWER_WRONG]));
+      wrong += kinds[ANSWER_WRONG];
+    end
+
+    // pulse against a write of SCRATCH, 12 to 36 edges after its last byte
+    widths = '{period_ns * 0.4, period_ns * 0.9};
+    foreach (widths[w]) begin
+      kinds = '{0, 0, 0, 0};
+      for (int edges = 12; edges <= 36; edges++) begin
+        foreach (phases[p]) begin
+          ring_race_write(edges, phases[p], widths[w], kind, answer);
+          if (kind == ANSWER_WRONG && kinds[ANSWER_WRONG] < 4)
+            $display("ERROR ring write of SCRATCH with a %0.2f ns core reset %0.3f periods after the last byte: %s",
+                     widths[w], real'(edges) + phases[p], answer);
+          kinds[kind]++;
+        end
+      end
+      note({$sformatf("ring write of SCRATCH, core reset pulses of %0.2f ns: %0d status 1 and not done, ",
+                      widths[w], kinds[ANSWER_NOT_DONE]),
+            $sformatf("%0d done after the reset, %0d done and cleared by it, %0d wrong",
+                      kinds[ANSWER_DONE], kinds[ANSWER_DONE_CLEARED], kinds[ANSWER_WRONG])});
+      wrong += kinds[ANSWER_WRONG];
+    end
+
+    if (wrong != 0)
+      fail($sformatf("%0d ring answers disagree with what the core then held", wrong));
+  endtask
+
+  // One test, with its cycles added to the run's budget
+  task automatic run_test(string name);
+    case (name)
       "sustained": begin
-        cycle_budget = 60000;
+        cycle_budget += 60000;
         run_sustained();
       end
       "virus": begin
-        cycle_budget = 60000;
+        cycle_budget += 60000;
         run_virus();
       end
       "random": begin
-        cycle_budget = 150000;
+        cycle_budget += 150000;
         run_random($sformatf("random_%0d", seed), seed);
       end
       "stride": begin
-        cycle_budget = 60000;
+        cycle_budget += 60000;
         run_stride();
       end
       "barrier": begin
-        cycle_budget = 60000;
+        cycle_budget += 60000;
         power_up("barrier");
         run_plain("barrier");
         run_backlog();
       end
       "tail": begin
-        cycle_budget = 60000;
+        cycle_budget += 60000;
         power_up("tail");
         run_plain("tail");
       end
       "chain": begin
-        cycle_budget = 60000;
+        cycle_budget += 60000;
         run_chain();
         run_window();
       end
       "axi": begin
-        cycle_budget = 100000;
+        cycle_budget += 100000;
         run_random("axi", seed + 100);
       end
       "reset_core": begin
-        cycle_budget = 300000;
+        cycle_budget += 300000;
         run_reset_core();
       end
       "reset_ring": begin
-        cycle_budget = 100000;
+        cycle_budget += 100000;
         run_reset_ring();
       end
       "ring": begin
-        cycle_budget = 60000;
+        cycle_budget += 60000;
         run_ring();
       end
+      "axi_wfirst": begin
+        cycle_budget += 150000;
+        run_axi_write_first();
+      end
+      "zero_length": begin
+        cycle_budget += 60000;
+        run_zero_length();
+      end
+      "ring_reset_race": begin
+        cycle_budget += 300000;
+        run_ring_reset_race();
+      end
       default:
-        fail($sformatf("unknown test %s", test));
+        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // run selection: +test takes one name or several separated by commas, run in turn
+  initial begin
+    string names[$];
+    int    from;
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    note($sformatf("test %s, core_clk period %0.6f ns", test, period_ns));
+
+    // split the list
+    from = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    cycle_budget = 0;
+    foreach (names[i])
+      run_test(names[i]);
     pass();
   end
 
