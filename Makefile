@@ -42,6 +42,8 @@ check-selftest: build/vpu_lane/3_gpl.odb
 	@if $(MAKE) --no-print-directory lane-check CHECK_DB=tests/cases/check_floorplan_bad.def > build/ci/check_selftest.log 2>&1; then \
 	  echo "floorplan check passed its bad input"; exit 1; fi
 	@grep -q "check: FAIL" build/ci/check_selftest.log || { echo "floorplan check failed without a FAIL line"; exit 1; }
+	@grep -q "check: FAIL 1 flops without scan, first cleared_flop" build/ci/check_selftest.log || \
+	  { echo "floorplan check missed the plain flop with an asynchronous clear"; exit 1; }
 	@echo "floorplan check: bad input rejected with $$(grep -c 'check: FAIL' build/ci/check_selftest.log) failures"
 
 # the cluster's floorplan against the outline goals and the planned arrangement, on a lane abstract from global

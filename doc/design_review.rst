@@ -256,7 +256,7 @@ revision.
        the east one's blockage, and a clock pin within 10 um of the corner
        lands behind the west macro.
      - minor
-     - The two face each other (MY and R0) across a 12.93 um channel that
+     - The two face each other (MY and R0) across a 9.96 um channel that
        holds the staging registers, and stand 10 um off the south edge, so
        the corner keeps the clock pin and root.
      - Cluster detailed route with no DRT-0073; the floorplan check; the

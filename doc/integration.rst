@@ -3,7 +3,7 @@ Integration notes
 
 The cluster is one hard macro, ``vpu_cluster``, which the chip places twice,
 for the uplink and the downlink. Both copies are the same layout, a
-507.006 x 303.480 um block in ASAP7 with the four ``vpu_lane`` blocks along
+503.982 x 301.860 um block in ASAP7 with the four ``vpu_lane`` blocks along
 its north edge and the shared units and SRAMs along its south edge. The
 command, completion and ring ports and both clocks enter on the west edge,
 and the AXI4 manager port is on the south edge. VDD and VSS come only from
@@ -44,10 +44,10 @@ lane for flat analysis.
 Outline and pins
 ----------------
 
-The die is 507.006 x 303.480 um (153,866 um2, width over height 1.671), with
+The die is 503.982 x 301.860 um (152,132 um2, width over height 1.670), with
 its origin at the southwest corner. The core is inset 0.540 um on every side.
-The four lanes stand in R0 at x = 52.272, 166.752, 281.232 and 395.712 um,
-y = 85.320 um, each 106.272 x 212.490 um.
+The four lanes stand in R0 at x = 49.248, 163.728, 278.208 and 392.688 um,
+y = 83.700 um, each 106.272 x 212.490 um.
 
 Every pin is a 0.024 x 0.192 um rectangle at the die edge. The west edge holds
 228 pins on M4 and the south edge 394 pins on M5. The north and east edges
@@ -82,32 +82,32 @@ exact place of each pin.
    * - West
      - M4
      - ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - y = 223.152 to 301.032
+     - y = 223.104 to 299.400
    * - South
      - M5
      - Read address channel (``axi_arid``, ``axi_araddr``, ``axi_arlen``,
        ``axi_arsize``, ``axi_arburst``, ``axi_arvalid``, ``axi_arready``)
-     - x = 5.424 to 46.248
+     - x = 5.424 to 45.480
    * - South
      - M5
      - Read data channel (``axi_rid``, ``axi_rdata``, ``axi_rresp``,
        ``axi_rlast``, ``axi_rvalid``, ``axi_rready``)
-     - x = 47.040 to 158.136
+     - x = 46.224 to 155.160
    * - South
      - M5
      - Write address channel (``axi_awid``, ``axi_awaddr``, ``axi_awlen``,
        ``axi_awsize``, ``axi_awburst``, ``axi_awvalid``, ``axi_awready``)
-     - x = 267.600 to 325.128
+     - x = 264.576 to 322.104
    * - South
      - M5
      - Write data channel (``axi_wdata``, ``axi_wstrb``, ``axi_wlast``,
        ``axi_wvalid``, ``axi_wready``)
-     - x = 326.256 to 494.232
+     - x = 323.232 to 491.208
    * - South
      - M5
      - Write response channel (``axi_bid``, ``axi_bresp``, ``axi_bvalid``,
        ``axi_bready``)
-     - x = 495.360 to 503.448
+     - x = 492.336 to 500.424
 
 The read channels lie below the load staging SRAMs and the load unit at the
 west end, and the write channels below the store unit at the east end.
@@ -409,7 +409,7 @@ its bump positions with it.
      - east
    * - ``u_vlu.u_staging.u_odd.u_mem``
      - ``fakeram_256x128``
-     - (30.186, 10.032)
+     - (27.216, 10.032)
      - R0
      - west
    * - ``u_vfu.u_imem.u_mem``
@@ -419,12 +419,12 @@ its bump positions with it.
      - east
    * - ``u_vsu.u_stage_high.u_mem``
      - ``fakeregfile_64x64``
-     - (457.002, 0.576)
+     - (453.978, 35.952)
      - R0
      - west
    * - ``u_vsu.u_stage_low.u_mem``
      - ``fakeregfile_64x64``
-     - (476.982, 0.576)
+     - (473.958, 35.952)
      - R0
      - west
    * - ``g_bank[0].u_bank.u_mem`` in each lane
@@ -448,7 +448,7 @@ its bump positions with it.
      - R0
      - west
 
-The two load staging SRAMs face each other across a 12.93 um channel at the
+The two load staging SRAMs face each other across a 9.96 um channel at the
 west end, 10 um above the south edge, which leaves the corner to the clock
 pin and root. The instruction memory stands above them, and the store staging
 register files at the east end of the south band. A lane's banks form two

@@ -263,7 +263,7 @@ Memories
      - ``fakeram_256x128`` (16.72 x 84.0 um)
      - 2
      - West end, 10 um off the south edge, facing each other across a
-       12.93 um channel (west MY, east R0)
+       9.96 um channel (west MY, east R0)
      - 4.0
    * - Store staging, 1R1W 64x64
      - ``fakeregfile_64x64`` (8.36 x 28.0 um)
@@ -315,15 +315,15 @@ is taken over 105.192 x 211.410 um (22,238 um2).
      - Four lanes in R0 at a pitch of 114.480 um (8.208 um apart), their
        north edges 5.67 um below the die's
    * - Load staging SRAMs
-     - x = 0.540 um (MY) and 30.186 um (R0), y = 9.990 um, a 12.93 um
+     - x = 0.540 um (MY) and 27.216 um (R0), y = 9.990 um, a 9.96 um
        channel between them
    * - First lane
-     - x = 52.272 um, the first multiple of 0.432 um that leaves 4 um and
+     - x = 49.248 um, the first multiple of 0.432 um that leaves 4 um and
        the 1.08 um halo east of the staging SRAMs
    * - Cluster die
-     - 507.006 x 303.480 um (1.671, 153,866 um2)
+     - 503.982 x 301.860 um (1.670, 152,132 um2)
    * - South band
-     - 85.32 um from the south edge to the lanes, the trunk 4 um below them
+     - 83.70 um from the south edge to the lanes, the trunk 4 um below them
 
 The width follows from the staging SRAMs, the four lanes and 5 um at the east
 edge. The height is the width over 5:3, rounded to whole rows, and the lanes
@@ -331,11 +331,11 @@ sit 5 um below the north edge, which leaves the band below them.
 
 The 84 um load staging SRAMs cannot stand upright in that band under a lane
 row that spans the die, so they stand at the west end, west of lane 0. They
-face each other (the west one MY, the east one R0) across a 12.93 um channel
-that holds the staging write and read registers, and they stand 10 um off the
-south edge, which leaves the corner for the ``core_clk`` pin and the clock
-root. They reach 8.7 um above the bottom of the lane row, where no lane
-stands.
+face each other (the west one MY, the east one R0) across a 9.96 um channel
+(every channel is at most 10 um) that holds the staging write and read
+registers, and they stand 10 um off the south edge, which leaves the corner for
+the ``core_clk`` pin and the clock root. They reach 10.3 um above the bottom of
+the lane row, where no lane stands.
 
 The strip west of lane 0 and above the staging SRAMs holds the command
 queue, ``vfu``, completion and the ring node beside their west pins, with the

@@ -171,8 +171,8 @@ if {$design eq "vpu_cluster"} {
       fail "load staging SRAMs [lindex $west 4] and [lindex $east 4], planned MY and R0 facing each other"
       set staging_ok 0
     }
-    if {$channel_width < 10.0 || $channel_width > 15.0} {
-      fail [format "load staging channel %.2f um, planned 10 to 15 um" $channel_width]
+    if {$channel_width <= 0.0 || $channel_width > 10.0} {
+      fail [format "load staging channel %.2f um, the specification's limit is 10 um" $channel_width]
       set staging_ok 0
     }
     if {[microns [lindex $west 2]] < 5.0 || [microns [lindex $east 2]] < 5.0} {
@@ -297,24 +297,6 @@ if {[info exists supply_pin_layer]} {
   }
 }
 
-# Scan: every flop but the reset synchronizers' is a scan flop, and each stitched chain runs from its
-# scan_in to its scan_out on one clock, ending on no synchronizer's first stage
-set plain 0
-set scan_flops 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match DFFHQN* $master] || [string match DFFHQx* $master]} {
-    incr plain
-  } elseif {[string match SDFH* $master]} {
-    incr scan_flops
-  }
-}
-if {$plain} {
-  fail "$plain flops without scan"
-} else {
-  pass "$scan_flops scan flops, none left plain"
-}
-
 # The port or the instance that drives a net, looking back through buffers
 proc net_source {net} {
   while {$net ne "NULL"} {
@@ -336,6 +318,39 @@ proc net_source {net} {
     set net [[$driver findITerm A] getNet]
   }
   return {}
+}
+
+# Scan: every flip-flop but a reset synchronizer's stage is a scan flop, and each stitched chain runs from its
+# scan_in to its scan_out on one clock, ending on no synchronizer's first stage. A stage is an asynchronous
+# reset flop cleared straight from a reset port.
+proc reset_synchronizer_stage {inst} {
+  set reset [$inst findITerm RESETN]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set source [net_source [$reset getNet]]
+  return [expr {[lindex $source 0] eq "port" && [string match *_rst_n [lindex $source 1]]}]
+}
+
+set plain {}
+set scan_flops 0
+set synchronizer_stages 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  } elseif {![string match DFF* $master]} {
+    continue
+  } elseif {[string match DFFASR* $master] && [reset_synchronizer_stage $inst]} {
+    incr synchronizer_stages
+  } else {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $plain]} {
+  fail "[llength $plain] flops without scan, first [lrange $plain 0 4]"
+} else {
+  pass "$scan_flops scan flops and $synchronizer_stages reset synchronizer stages, none left plain"
 }
 
 # Scan ports of a gated level: each passes an AND with scan_en

@@ -17,7 +17,7 @@ set lane_edge 5.0
 set lane_gap 8.6
 set lane_clearance 4.0
 set staging_lift 10.0
-set staging_channel 12.96
+set staging_channel 10.0
 # The trunk runs along the top of the band, this far below the lanes
 set channel 8.0
 set macro_halo 1.080
