@@ -244,6 +244,24 @@ set_dont_use $delay_cells
 set changed [changed_cells $masters]
 puts "clock_eco: [llength $changed] cells added or resized in all"
 
+# Flip u_vsu.c_index[138]_reg in place. On the thirteenth pass's route the router's incremental run finds no
+# access point of its SE pin inside the region that routes it and stops (DRT-1231), even with no cell changed;
+# flipped, with its nets routed again, the run goes through (run record 'Thirteenth full pass').
+set flipped_orient {R0 MY MY R0 MX R180 R180 MX}
+foreach name [list {u_vsu.c_index\[138\]_reg}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock_eco: no instance $name to flip"
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  $inst setOrient [dict get $flipped_orient [$inst getOrient]]
+  $inst setLocation $x $y
+  lappend changed $inst
+  puts "clock_eco: $name flipped in place to [$inst getOrient]"
+}
+
 # Legalize only the changed cells, then drop the wires of each net on them
 set dropped [reroute_changed_cells $changed $report_dir/$to_stage.congestion.rpt]
 puts "clock_eco: wires of $dropped nets dropped"
