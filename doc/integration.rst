@@ -494,8 +494,8 @@ ignored, so the long wires to the lanes' scan pins stay quiet in functional
 use. Sign-off times two modes, functional and shift, and no separate
 capture mode.
 
-In the eleventh full pass each lane chain held 1,923 or 1,924 flip-flops
-(run record "Eleventh full pass"). The project's scan shift simulation traces every
+In the thirteenth full pass each lane chain held 1,923 or 1,924 flip-flops
+(run record "Thirteenth full pass: repairs and a new layout"). The project's scan shift simulation traces every
 chain of the final netlists, shifts a random pattern through all twenty at
 once with the settings above, and reports each chain's length and whether
 it inverts. These figures are listed at the end.
@@ -520,17 +520,13 @@ itself, and you should treat them as estimates.
 Figures from the final sign-off run
 -----------------------------------
 
-The figures below come from the eleventh full pass (run record "Eleventh
-full pass"): ``make signoff`` in a clean clone, that is the cluster's whole
-sign-off run on its routed layout, which is not signed off (SIGNOFF OPEN:
-the size bar is open; see the README), the lane's whole run, which is, the
-project's IR margin script on both, and the scan shift simulation of the
-final netlists; the timing views are those that ``make handoff`` wrote from
-the same databases. The rail current is the power at the virus over the
-supply of the slow corner, 0.63 V. These are the figures of release 1.0,
-whose views you receive. The later rebuild with the lane's clock ECO (run
-record "Lane clock trims") has not been handed off, and its figures are in
-the README.
+The figures below come from the thirteenth full pass at 896dad1 (run record "Thirteenth full pass: repairs
+and a new layout"): the cluster's whole sign-off run on its routed layout, which is not signed off (SIGNOFF
+OPEN: the size bar is open; see the README), the lane's whole run, which is, the project's IR margin script
+on both, and the scan shift simulation of the final netlists; the timing views are those that ``make
+handoff`` wrote from the same databases. The rail current is the power at the virus over the supply of the
+slow corner, 0.63 V. Release 1.0 (4fccee8) was handed off from the eleventh full pass's layout, before the
+repairs of the thirteenth, and its figures differ from these.
 
 .. list-table:: Figures from the final sign-off run
    :header-rows: 1
@@ -539,31 +535,33 @@ the README.
    * - Figure
      - Value
    * - Power of the cluster at the power virus, SS (over the virus window)
-     - 281.1 mW, of which 265.2 mW in the lanes (57.99 mW each) and the
+     - 281.7 mW, of which 266.1 mW in the lanes (58.20 mW each) and the
        SRAMs
    * - VDD current at the power-virus power
-     - 446 mA
+     - 447 mA
    * - VSS current at the power-virus power
-     - 446 mA
+     - 447 mA
    * - Static drop per rail at the virus power, the cluster's own grid
-     - VDD 1.836%, VSS 1.834% (11.6 mV), at ``u_vsu.u_stage_high.u_mem``
+     - VDD 1.594% (10.0 mV), VSS 1.565% (9.9 mV), at ``u_vsu.u_stage_high.u_mem``
    * - Static drop per rail at 1.25 times the power-virus power, lanes and
        top added
-     - VDD 2.702%, VSS 2.672% (worst points added); the maps' worst point
-       2.42% and 2.45% at ``u_lane_0/clock_bank_499``
+     - VDD 2.462%, VSS 2.327% (worst points added); the maps' worst point
+       2.21% and 2.29%, in ``u_lane_2`` and ``u_lane_0``
    * - ``core_clk`` insertion in the timing views (``min_clock_tree_path``
-       and ``max_clock_tree_path`` at SS, TT and FF)
-     - SS 498.1 and 640.0 ps; TT 380.6 and 265.0 ps; FF 312.8 and 225.0 ps
-       (as the views state them: at TT and FF the maximum lies below the
-       minimum, which was not traced)
-   * - ``ring_clk`` insertion in the timing views, at SS, TT and FF
-     - SS 58.3 and 68.4 ps; TT 44.6 and 52.9 ps; FF 36.9 and 44.4 ps
+       and ``max_clock_tree_path``, rise and fall, at SS, TT and FF)
+     - SS minimum 489.3 and 522.5 ps, maximum 311.1 and 624.1 ps; TT
+       minimum 372.8 and 390.1 ps, maximum 246.4 and 261.9 ps; FF minimum
+       305.1 and 315.7 ps, maximum 209.9 and 224.8 ps (as the views state
+       them: the rising maximum lies below the minimum, which was not traced)
+   * - ``ring_clk`` insertion in the timing views, minimum and maximum
+       (rise), at SS, TT and FF
+     - SS 56.2 and 76.8 ps; TT 42.8 and 61.6 ps; FF 35.2 and 53.4 ps
    * - Mean clock arrival at the registers, ``core_clk`` and ``ring_clk``,
        at SS, TT and FF
-     - ``core_clk`` 552.0, 421.4 and 347.4 ps; ``ring_clk`` 82.2, 59.7 and
-       47.9 ps
+     - ``core_clk`` 541.3, 412.8 and 339.7 ps; ``ring_clk`` 84.6, 62.5 and
+       51.2 ps
    * - Length and inversion of each of the 20 scan chains
      - Chains 0 to 15 (lanes): 1,923 flip-flops and inverting for chains
-       0, 4, 8 and 12, 1,924 and not inverting for the rest; chain 16: 3,581,
-       inverting; chains 17 and 18: 3,582, not inverting; chain 19
-       (``ring_clk``): 126, not inverting. All 20 flush.
+       0, 4, 8 and 12, 1,924 and not inverting for the rest; chains 16 and
+       17: 3,577, inverting; chain 18: 3,578, not inverting; chain 19
+       (``ring_clk``): 125, inverting. All 20 flush.

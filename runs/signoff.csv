@@ -6,20 +6,20 @@ vpu_cluster,bench_store_bits_per_cycle,128
 vpu_cluster,bench_virus_window_end_ns,5588.33
 vpu_cluster,bench_virus_window_start_ns,1808.33
 vpu_cluster,bench_vmac_cycles,16
-vpu_cluster,cell_area_um2,9498.74
-vpu_cluster,core_area_um2,152992
-vpu_cluster,die_area_um2,153866
-vpu_cluster,die_aspect,1.67064
-vpu_cluster,excepted_endpoints,954
+vpu_cluster,cell_area_um2,9510.39
+vpu_cluster,core_area_um2,151263
+vpu_cluster,die_area_um2,152132
+vpu_cluster,die_aspect,1.66959
+vpu_cluster,excepted_endpoints,1318
 vpu_cluster,exceptions,22
-vpu_cluster,hold_slack_ns,0.003128
+vpu_cluster,hold_slack_ns,0.005714
 vpu_cluster,max_delays_ns,33.0518
 vpu_cluster,period_ns,1.01725
-vpu_cluster,power_mw,281.669
-vpu_cluster,setup_slack_ns,0.010134
-vpu_cluster,synth_cells,50712
-vpu_cluster,timed_endpoints,47202
-vpu_cluster,wire_length_um,664848
+vpu_cluster,power_mw,281.734
+vpu_cluster,setup_slack_ns,0.004311
+vpu_cluster,synth_cells,50537
+vpu_cluster,timed_endpoints,47144
+vpu_cluster,wire_length_um,666314
 vpu_lane,bench_chain_va_cycles,8
 vpu_lane,bench_chain_vd_cycles,6
 vpu_lane,bench_load_bits_per_cycle,128

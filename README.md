@@ -10,66 +10,68 @@ and placed four times in `vpu_cluster`). The specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed cluster of the twelfth full pass, 507 x 303 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
+![Routed cluster of the thirteenth full pass, 504 x 302 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
 
 ## Status
 
 **The lane is signed off. The cluster's whole run gives SIGNOFF OPEN: every check passes but `size`, which
 stands in `signoff/pending`, so the cluster is not signed off. Release 1.0 (commit 4fccee8) is unchanged; the
-figures below are this twelfth pass's, built at 570a124.**
-In this twelfth full pass the lane gained a clock ECO on its routed wires (trims ahead of early leaves and
-stronger bank clock buffers, `flow/vpu_lane/clock_eco.tcl`), was rebuilt from its detailed route, and gives
-SIGNOFF PASS in its whole run (28 checks) and in its `--release` run (29), with sign-off's skew down from
-46.6 to 40.7 ps (still over the plan's 40 ps at FF, 33.0 ps at SS; pending row `lane_skew`). The cluster was
-built again from its floorplan on the new lane in the eleventh pass's clone and gives SIGNOFF OPEN with 28
-checks passing (setup +10.1 ps, hold +3.1 ps at FF, clock slew 48.9 ps, IR drop 1.836% and 1.833% against
-2%, DRC and LVS among them). Across both levels the skew falls from 125.2 to 94.5 ps and now meets the 100 ps
-target; insertion falls from 683.2 to 645.9 ps against 595 ps (open). The flat timing script now proves that
-every crossing between `core_clk` and `ring_clk` ends under its `set_max_delay` and passes. The cluster's
-open item is `size`: the synthesized top has 45,755 logic cells, and sign-off's bar is 45,000 (1.5 times the
-locked 30,000). The design is neither padded nor cut to meet it, and the locked cell limits are themselves
-twice the requirements' estimates (pending rows `vpu_cluster:size:cells` and `locked_cells`). Run record
-"Lane clock trims", [runs/lane_clock_trims.rst](runs/lane_clock_trims.rst).
+figures below are this thirteenth pass's, built at 896dad1.**
+In this thirteenth full pass four faults of the RTL were mended, each with a test in `vpu_cluster_tb` that
+fails on the RTL before the mend: W data no longer waits for `AWREADY` (a subordinate that waits for `WVALID`
+first deadlocked every store), an operation-table entry of `vlu` or `vsu` leaves only once its range is done
+(zero-length memory operations stranded the table), the core side of the ring handshake is reset with the ring
+and answers a request that a core reset meets as not done (a read of `ID` came back done with 0, and writes
+answered status 1 had been done), and the AXI enable registers take a synchronous clear, so they are scanned.
+The floorplan and scan check now counts every flip-flop, and the load staging channel is 9.96 um (was 12.93),
+within the requirements' 10 um. Both levels were built again from synthesis: the lane, whose RTL did not change, gives
+SIGNOFF PASS (28 checks) with every figure that `runs/signoff.csv` records equal to the twelfth pass's; the cluster gives SIGNOFF OPEN with 28 checks passing
+(setup +4.3 ps, hold +5.7 ps at FF, clock slew 38.2 ps, IR drop 1.594% and 1.565% against 2%, DRC and LVS
+among them). The flat timing script now fails by 5.4 ps on one input path that sign-off passes by 4.3 ps (it
+counts the port's budget from another reference), and the clock insertion (637.7 ps against 595 ps), the lane's
+skew (40.7 ps at FF) and the top's power comparison stay open. Run record "Thirteenth full pass: repairs and a
+new layout", [runs/thirteenth_full_pass.rst](runs/thirteenth_full_pass.rst).
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | 078a1be (lane built from its detailed route on), twelfth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record` in `make signoff`), `goals` |
-| Lane utilization | 53% on the final routed lane | 52.84% (cells 10,626.8 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core), rounds to 53% | own script `make utilization`, twelfth full pass, on the lane after its clock ECO |
-| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release`: SIGNOFF PASS, 29 checks | 078a1be (lane built from its detailed route on), twelfth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record` in `make signoff`), and `signoff run signoff/vpu_lane.toml --release -j 4` beside it |
-| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +5.8 ps, hold +8.1 ps at FF (eleventh pass +15.1 and +11.5 ps, before the clock ECO) | same run |
-| Lane static IR drop | 0.4% per rail (the lane's share) | 0.375% VDD (2.36 mV), 0.297% VSS (1.87 mV) at the bank clock buffer `clock_bank_500`, now a BUFx16f (eleventh pass 0.325% and 0.304%) | same run |
+| Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | c78e8ba (RTL repairs; the lane's RTL and layout unchanged), thirteenth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record`), `goals` |
+| Lane utilization | 53% on the final routed lane | 52.84% (cells 10,626.8 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core), rounds to 53% | own script `make utilization`, thirteenth full pass, on the lane after its clock ECO |
+| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (its recorded figures equal the twelfth pass's, whose `--release` run gave SIGNOFF PASS, 29 checks) | c78e8ba (RTL repairs; the lane's RTL and layout unchanged), thirteenth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record`) |
+| Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +5.8 ps, hold +8.1 ps at FF | same run |
+| Lane static IR drop | 0.4% per rail (the lane's share) | 0.375% VDD (2.36 mV), 0.297% VSS (1.87 mV) at the bank clock buffer `clock_bank_500` | same run |
 | Lane power under the virus, SS | (for IR) | 58.20 mW (internal 35.98, switching 10.51, leakage 1.71, banks 31.91) | same run |
-| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 250.3 ps at SS, skew **40.7 ps** at FF (33.0 ps at SS, 36.3 ps at TT; over 40, open; eleventh pass 46.6 ps), clock slew 55.6 ps | same run |
-| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 15.262 against 10.750 mW (1.42 x), PASS; top's own cells on the routed cluster 10.169 against 10.865 mW on whole runs, FAIL, and 15.592 mW over the virus window (open) | own script `make power-compare`, twelfth full pass, final databases |
+| Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 250.3 ps at SS, skew **40.7 ps** at FF (33.0 ps at SS, 36.3 ps at TT; over 40, open), clock slew 55.6 ps | same run |
+| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 15.262 against 10.752 mW (1.42 x), PASS; top's own cells on the routed cluster 10.245 against 10.939 mW on whole runs, FAIL, and 15.672 mW over the virus window (open) | own script `make power-compare`, thirteenth full pass, final databases |
 | Lane routing, DRC, LVS, electrical, mutants | pass | pass | same run |
-| Cluster outline | at most 165,000 um2, 1.62 to 1.72 | 507.006 x 303.480 um, 153,866 um2, 1.671 | 570a124, twelfth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`), `goals` |
-| Cluster global route | no overflow, setup near 0 | no overflow (12.24%); setup -1.1 ps, hold +1.0 ps at FF on the routed estimate (eleventh pass +9.8 and +5.9 ps) | 570a124, twelfth full pass |
-| Cluster detailed route | 0 violations | 0 after the first route (21 min 28 s, 8 threads, peak 11.7 GB) and after the clock ECO's route of the changed nets; no DRT-0073 | 570a124, twelfth full pass |
-| Cluster clock taps after routing | gated and ungated top registers together | the west column's gate tap 32.7 ps ahead of the register taps on extraction (setup -29.1 ps, hold -21.8 ps before the ECO); one delay buffer, one clock buffer ahead of 12 slow register clock pins and 52 hold cells, then only the changed nets routed: setup -13.5 ps, hold +3.1 ps | 570a124, twelfth full pass, clock ECO stage |
-| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup +10.1 ps, hold +3.1 ps at FF (24 SLVT swaps) | 570a124, twelfth full pass, threshold-voltage ECO |
-| Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC, LVS, routing, grid, IR, power, clocks, electrical, slack, crossings, equivalence, RTL, gate-level runs 24 of 24, mutants, levels among them); `size` open | 570a124, twelfth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`) |
+| Cluster outline | at most 165,000 um2, 1.62 to 1.72; channels at most 10 um | 503.982 x 301.860 um, 152,132 um2, 1.670; load staging channel 9.96 um (was 12.93) | 896dad1, thirteenth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`), `goals`; floorplan check |
+| Cluster global route | no overflow, setup near 0 | no overflow (12.64%); setup +0.4 ps, hold +9.9 ps on the routed estimate | 0fd6ac3, thirteenth full pass |
+| Cluster detailed route | 0 violations | 0 after the first route (22 min 38 s, 8 threads, peak 11.9 GB) and after the clock ECO's route of the changed nets; the ECO flips one register whose pin stopped the router's incremental run (DRT-1231) | 896dad1, thirteenth full pass |
+| Cluster clock taps after routing | gated and ungated top registers together | the west column's gate tap 27.6 ps ahead of the register taps on extraction; one delay buffer, one clock buffer ahead of 10 slow register clock pins and 10 hold cells, then only the changed nets routed: setup -31.6 ps, hold +5.7 ps | 896dad1, thirteenth full pass, clock ECO stage |
+| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup +10.0 ps, hold +2.4 ps (61 threshold-voltage swaps) | 896dad1, thirteenth full pass, threshold-voltage ECO |
+| Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC, LVS, routing, grid, IR, power, clocks, electrical, slack, crossings, equivalence, RTL, gate-level runs 24 of 24, mutants, levels among them); `size` open | 896dad1, thirteenth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`) |
 | Cluster, `--release` run | nothing open | not run in this pass; the eleventh pass's gave SIGNOFF FAIL on `size` alone | 4fccee8, eleventh full pass |
-| Hand-off views | every view built, the folder's own check passes | not rebuilt in this pass; the eleventh pass's `make handoff` built every view of release 1.0 and its check passed (4,159 checks) | 4fccee8, eleventh full pass |
-| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+10.1 ps** at func SS (`u_vsu.rx_read[3]` into the low store staging register file); hold **+3.1 ps** at FF (+13.9 ps at TT, +16.7 ps at SS) | same whole run |
-| Cluster clocks, sign-off | slew 60 ps, port skew | clock slew **48.9 ps** at TT (`u_vlu.u_staging.g_held[0].beat[83]`); port skew 32.9 ps, latency 542.1 ps at SS, skew 79.1 ps (eleventh pass 121.3 ps) | same whole run |
+| Hand-off views | every view built, the folder's own check passes | this pass's `make handoff` wrote the timing views and streams of both levels (figures in the integration notes); release 1.0's hand-off (4fccee8) is unchanged | 896dad1, thirteenth full pass |
+| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+4.3 ps** at func SS (`cmp_ready` into `cmp_data[17]_reg`); hold **+5.7 ps** at FF (+17.7 ps at TT, +20.0 ps at SS) | same whole run |
+| Cluster clocks, sign-off | slew 60 ps, port skew | clock slew **38.2 ps** at TT (`u_bcast.ld_stage_valid[2]`); port skew 26.8 ps, latency 541.3 ps at SS, skew 72.9 ps | same whole run |
 | Cluster electrical, sign-off | no slew, capacitance or fanout violation | passes, 13 of 13 items | same whole run |
 | Cluster DRC and LVS, sign-off | clean | `drc` and `lvs` pass | same whole run |
-| Cluster static IR drop | 2.0% per rail (the top's share) | VDD 1.836%, VSS 1.833% (11.6 mV at `u_vsu.u_stage_high.u_mem`). Sign-off counts each SRAM at its Liberty power plus the specification's figure, so the figure errs high | same whole run |
-| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.763%, VSS 2.663%, PASS; the maps' worst point 2.49% and 2.45% in `u_lane_0` at (63.1, 295.1) um ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, twelfth full pass, on both whole runs |
-| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | **PASS**: setup +5.8 ps at func SS (inside a lane), hold +3.1 ps at FF in func and shift (+16.7 ps at SS); each lane's reset and count-clear pin at least 86.1 ps of setup and 83.1 ps of hold slack; every crossing between `core_clk` and `ring_clk` under its `set_max_delay` (34 and 50 setup ends, no hold end), so the tool's warning 1010 stands | own script `make flat-timing`, twelfth full pass, on both whole runs' views |
-| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 645.9 ps (open); skew **94.5 ps** (passes); lane pins up to 330.1 ps (open), 4.3 ps apart (passes); lane pin to registers 285 ps and skew inside a lane 48.2 ps, set by the banks' clock pins (derated; the lane's own sign-off reads 250.3 ps and 40.7 ps). Eleventh pass: 683.2 ps, 125.2 ps | own script `make clock-insertion`, twelfth full pass, same views |
-| SLVT share | at most 32% | lane 16.25%, cluster 5.77% | own script `make slvt`, twelfth full pass |
-| Scan shift | every chain flushes | lane: 4 chains flush; cluster: 20 chains flush | own scripts `make scan-lane`, `make scan-cluster`, twelfth full pass |
-| 128-element VMAC | 16 cycles | 16 cycles | sign-off bench, eleventh full pass |
-| Load stream | 128 bits per cycle | 128 | sign-off bench, eleventh full pass |
-| Store stream | 128 bits per cycle | 128 | sign-off bench, eleventh full pass |
-| MAC-to-MAC chaining | at most 9 cycles | 8 as `va`, 6 as `vd` | sign-off bench, eleventh full pass |
+| Cluster static IR drop | 2.0% per rail (the top's share) | VDD 1.594%, VSS 1.565% (10.0 mV at `u_vsu.u_stage_high.u_mem`). Sign-off counts each SRAM at its Liberty power plus the specification's figure, so the figure errs high | same whole run |
+| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.462%, VSS 2.327%, PASS ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, thirteenth full pass, on both whole runs |
+| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | **FAIL**: setup **-5.4 ps** at func SS from `cmp_ready` to `cmp_data[17]_reg` (the script counts the port's budget from a lane register's clock pin, 591.7 ps, where sign-off counts it from the mean arrival, 541.3 ps, and reads +4.3 ps); every other slack passes, hold +5.7 ps at FF; every crossing under its `set_max_delay` (open; twelfth pass PASS, setup +5.8 ps) | own script `make flat-timing`, thirteenth full pass, on both whole runs' views |
+| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 637.7 ps (open); skew **87.9 ps** (passes); lane pins up to 322.0 ps (open), 12.9 ps apart (passes); lane pin to registers 285 ps and skew inside a lane 48.2 ps, set by the banks' clock pins (open). Twelfth pass: 645.9 ps, 94.5 ps | own script `make clock-insertion`, thirteenth full pass, same views |
+| SLVT share | at most 32% | lane 16.25%, cluster 5.18% | own script `make slvt`, thirteenth full pass |
+| Scan shift | every chain flushes | lane: 4 chains flush; cluster: 20 chains flush, the AXI enable registers now among them (top chains 3,577, 3,577, 3,578 and 125) | own scripts `make scan-lane`, `make scan-cluster`, thirteenth full pass |
+| 128-element VMAC | 16 cycles | 16 cycles | sign-off bench, thirteenth full pass |
+| Load stream | 128 bits per cycle | 128 | sign-off bench, thirteenth full pass |
+| Store stream | 128 bits per cycle | 128 (also against a subordinate that takes W ahead of AW, `+test=axi,axi_wfirst`) | sign-off bench, thirteenth full pass |
+| MAC-to-MAC chaining | at most 9 cycles | 8 as `va`, 6 as `vd` | sign-off bench, thirteenth full pass |
 | Power virus bank duty | 100% read and write, every bank | 100% on all 16 banks | 019eded, `+test=virus` |
-| Coverage, lines and branches | at least 90% | cluster 99.8% and 99.4%, lane 99.8% and 99.1% | eleventh full pass, both whole runs |
-| Lane cells | about 28,000 | 73,022 synthesized | twelfth full pass, lane's `size` |
-| Top's own cells | about 15,000 | 50,712 synthesized, 45,755 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 64,846 placed | twelfth full pass, cluster's `size` |
+| Coverage, lines and branches | at least 90% | cluster 99.8% and 99.4%, lane 99.8% and 99.1% | thirteenth full pass, both whole runs |
+| Lane cells | about 28,000 | 73,022 synthesized | thirteenth full pass, lane's `size` |
+| Top's own cells | about 15,000 | 50,537 synthesized, 45,545 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 65,274 placed | thirteenth full pass, cluster's `size` |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; this pass is in
+[runs/thirteenth_full_pass.rst](runs/thirteenth_full_pass.rst), the twelfth in
 [runs/lane_clock_trims.rst](runs/lane_clock_trims.rst), the eleventh in
 [runs/eleventh_full_pass.rst](runs/eleventh_full_pass.rst), the tenth in
 [runs/tenth_full_pass.rst](runs/tenth_full_pass.rst), the ninth in
@@ -83,64 +85,69 @@ The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; thi
 
 Closed at this stage:
 
-- `make signoff` from a clean clone: both levels rebuilt to GDS, both whole runs, every own script and the
-  results table, in one command (eleventh full pass: the lane's stages 46 min, then `make signoff` 3 h 33 min on 8
-  flow threads; the target ends in failure, as it must while own scripts fail).
-- The lane: SIGNOFF PASS in one whole run and in a `--release` run on the committed RTL, with IR drop, its own
-  clock tree and 53% utilization; the clean build gave its layout byte for byte again.
-- The cluster: every sign-off check but `size` passes in one whole run, among them DRC, LVS, routing, clocks
-  (clock slew 48.9 ps), electrical, slack (setup +10.1 ps, hold +3.1 ps at FF), IR drop (1.84% on each rail
-  against 2%), power, crossings, equivalence, the gate-level runs and `levels` (twelfth pass, on the new lane).
+- The repairs of the thirteenth pass: W data ahead of `AWREADY`, zero-length memory operations, ring accesses
+  across a core reset and the scan of the AXI enable registers, each with its test (`axi_wfirst`,
+  `zero_length`, `ring_reset_race`; the floorplan and scan check for the scan), seen to fail before the mend
+  and to pass after it; the load staging channel at 9.96 um, which the floorplan check now holds to 10 um.
+- The lane: SIGNOFF PASS in one whole run on the repaired RTL (its RTL and layout did not change), with IR drop,
+  its own clock tree and 53% utilization; the twelfth pass's `--release` run, with the same recorded figures, passed.
+- The cluster: every sign-off check but `size` passes in one whole run on the new layout, among them DRC, LVS,
+  routing, clocks (clock slew 38.2 ps), electrical, slack (setup +4.3 ps, hold +5.7 ps at FF), IR drop (1.59%
+  and 1.57% against 2%), power, crossings, equivalence, the gate-level runs and `levels`.
 - The top's clock taps measured on the routed extraction and brought together by a scripted ECO stage, which
   also repairs slow register clock pins, slew and hold on the extracted wires and routes only what it changed.
-- Flat timing across both levels: every slack passes in both modes at SS, TT and FF, and the script passes,
-  since every crossing between `core_clk` and `ring_clk` is shown to end under its `set_max_delay` (eleventh
-  and twelfth passes' views).
-- The clock skew across lanes and top: 94.5 ps against 100 ps on flat extracted timing (twelfth pass).
+- The clock skew across lanes and top: 87.9 ps against 100 ps on flat extracted timing.
 - The lane's clock measured on its routed extraction and trimmed by a scripted ECO stage, in two rounds:
   sign-off's skew 46.6 to 40.7 ps, with the lane still at SIGNOFF PASS.
 - The outlines: the lane at 53% and the cluster at 5:3 with every SRAM upright, both within the
   specification's goals; the floorplan check holds them in CI and rejects the fourth pass's 1.454 outline.
-- IR margin at 1.25 times the virus power, lane and top added, within 3% on both rails; both rails' maps are
-  committed.
-- Both levels' scan chains flush; the SLVT share is 16.25% (lane) and 5.77% (cluster) against 32%.
+- IR margin at 1.25 times the virus power, lane and top added, within 3% on both rails (2.462% and 2.327%);
+  both rails' maps are committed.
+- Both levels' scan chains flush; the SLVT share is 16.25% (lane) and 5.18% (cluster) against 32%.
 - Every testbench run passes on the RTL, and sign-off's `lock`, `design`, `bench` and `coverage` pass at both
   levels, in CI. The memory ordering is model-checked (`make model`), and each review finding has its
   covering run ([doc/design_review.rst](doc/design_review.rst)).
 - The project's own scripts reject their bad inputs: scan shift, flat timing and clock insertion, IR margin,
-  power comparison, utilization and SLVT share, the bump feed points, the floorplan outline, the hand-off
-  folder and the IR maps.
+  power comparison, utilization and SLVT share, the bump feed points, the floorplan outline and scan count,
+  the hand-off folder and the IR maps.
 
 Open (each with its best figure above and its cause in `signoff/pending` or the run record):
 
-- Size: the synthesized top has 45,755 logic cells against sign-off's 45,000 (1.5 times the locked 30,000);
-  with `NUM_MAC` = 2 the lane is 2.6 times and the top 3.4 times (50,712 cells) the requirements' estimates.
+- Size: the synthesized top has 45,545 logic cells against sign-off's 45,000 (1.5 times the locked 30,000);
+  with `NUM_MAC` = 2 the lane is 2.6 times and the top 3.4 times (50,537 cells) the requirements' estimates.
   Nothing was padded or cut, and the locked cell limits are twice the estimates (`signoff/pending`). This one
   item keeps the cluster at SIGNOFF OPEN and its `--release` run at SIGNOFF FAIL, so release 1.0 (4fccee8)
   hands off a cluster that is not signed off.
-- The clock insertion targets: port to registers 645.9 ps against 595 ps, the lane pins at up to 330.1 ps
+- Flat timing: setup -5.4 ps at func SS from `cmp_ready` to `cmp_data[17]_reg`, through a 106.5 ps hold cell.
+  The script counts the port's budget from a lane register's clock pin (591.7 ps), sign-off from the top's
+  mean register arrival (541.3 ps), where the path passes by 4.3 ps. Not repaired in this pass (pending row
+  `flat_timing`).
+- The clock insertion targets: port to registers 637.7 ps against 595 ps, the lane pins at up to 322.0 ps
   against the re-derived 315 ps, and 285 ps from a lane pin to its registers against 250 ps, with 48.2 ps of
   skew inside a lane that the banks' clock pins set. The lane's own skew at sign-off is 40.7 ps against 40 ps
   at FF (33.0 ps at SS); its clock ECO trims by the SS arrivals alone.
 - The power comparison of the top's own cells: the virus draws less than the sustained workload as whole-run
-  averages (10.169 against 10.865 mW), more over the virus window (15.592 mW).
-- The cluster's `--release` run and `make handoff` were not run on this pass's build; release 1.0 and its
-  hand-off views remain those of 4fccee8. This pass's build ran stage by stage in the eleventh pass's clone,
-  not as one `make signoff` from an empty `build/` (run record "Lane clock trims").
+  averages (10.245 against 10.939 mW), more over the virus window (15.672 mW).
+- The cluster's `--release` run was not run on this pass's build, and its hand-off folder was not checked with
+  `make handoff-check`; release 1.0 and its hand-off views remain those of 4fccee8. This pass's build ran
+  stage by stage (`make lane-abstract lane-gds`, `make cluster-gds`, the whole runs and the own scripts one by
+  one), not as one `make signoff`.
+- The cluster's clock ECO flips one named register (`u_vsu.c_index[138]_reg`) so that the router's incremental
+  run does not stop at its pin (DRT-1231). The name holds for this layout only; a new layout that moves the
+  register needs the step looked at again.
 - The clock tap ECO's hold repair times new buffers' nets without wires (eleventh pass: -6.4 ps of hold until
-  the threshold-voltage ECO). The eleventh pass's difference between the ECO's setup figure (-10.7 ps) and the
-  next session's (-45.7 ps) did not recur (-13.5 ps in both) and was not traced.
+  the threshold-voltage ECO).
 - Repeated code: the cluster's clock ECO (`flow/vpu_cluster/clock_eco.tcl`) repeats the pin grouping of
-  `split_slow_clock_nets` (`flow/common/route_repairs.tcl`). The changed-cell and legalization steps now stand
-  in `flow/common/eco_route.tcl`, but `duplicates --change --base 135d999` finds two pairs that this pass added:
-  the session opening and the repair and routing steps of the lane's clock ECO against the cluster's, and the
-  opening against `flow/common/vt_eco.tcl`. Folding them in changes the lane's clock ECO inputs, so it waits
-  for the next rebuild.
+  `split_slow_clock_nets` (`flow/common/route_repairs.tcl`), and `duplicates --change --base 135d999` finds
+  two pairs that the twelfth pass added: the session opening and the repair and routing steps of the lane's
+  clock ECO against the cluster's, and the opening against `flow/common/vt_eco.tcl`. Folding them in changes
+  the lane's clock ECO inputs, so it waits for the next rebuild of the lane.
+- Mutants: the cluster's draw leaves five survivors (26 of 30 and 19 of 20 caught), each shown in a scratch
+  build to change nothing at the ports (run records "Mutants of the first passing bench" and "Thirteenth full
+  pass").
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in dry runs on 52f357d and 3841b64 (19 and 18 minutes) and on c05f84f (about 14 minutes
-  beside flow runs), each in a clean clone with an empty HOME.
-- The flow's stage timings in this pass ran beside sign-off runs on a shared machine, so they are longer than
-  on an idle one.
+- CI (`.ci/run`) passed in a dry run on 0fd6ac3 (18 minutes, beside flow runs), in a clean clone with an
+  empty HOME.
 
 ## Using the repository
 
