@@ -202,6 +202,7 @@ from the clock pin of a lane register (591.7 ps at SS); the cluster's sign-off c
 of the top's registers (541.3 ps) and passes the same path by 4.3 ps. The twelfth pass's worst flat path was
 inside a lane. The path was not repaired in this pass; it stands in ``signoff/pending`` as ``flat_timing``.
 
-Not done in this pass: the cluster's ``--release`` run, ``make handoff-check`` on the new views, one
-``make signoff`` from an empty build (the stages and checks were run one by one), and the lane's ``--release``
-run on this build. The timing views that ``make handoff`` wrote give the integration notes' figures.
+``make handoff`` built every view of both levels from this layout and ``make handoff-check`` passed (4,159
+checks); those timing views give the integration notes' figures. Not done in this pass: the cluster's
+``--release`` run, one ``make signoff`` from an empty build (the stages and checks were run one by one), and the
+lane's ``--release`` run on this build.

@@ -50,7 +50,7 @@ new layout", [runs/thirteenth_full_pass.rst](runs/thirteenth_full_pass.rst).
 | Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup +10.0 ps, hold +2.4 ps (61 threshold-voltage swaps) | 896dad1, thirteenth full pass, threshold-voltage ECO |
 | Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC, LVS, routing, grid, IR, power, clocks, electrical, slack, crossings, equivalence, RTL, gate-level runs 24 of 24, mutants, levels among them); `size` open | 896dad1, thirteenth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`) |
 | Cluster, `--release` run | nothing open | not run in this pass; the eleventh pass's gave SIGNOFF FAIL on `size` alone | 4fccee8, eleventh full pass |
-| Hand-off views | every view built, the folder's own check passes | this pass's `make handoff` wrote the timing views and streams of both levels (figures in the integration notes); release 1.0's hand-off (4fccee8) is unchanged | 896dad1, thirteenth full pass |
+| Hand-off views | every view built, the folder's own check passes | this pass's `make handoff` built every view of both levels, and `make handoff-check` passed (4,159 checks); release 1.0's hand-off (4fccee8) is unchanged | 896dad1, thirteenth full pass |
 | Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+4.3 ps** at func SS (`cmp_ready` into `cmp_data[17]_reg`); hold **+5.7 ps** at FF (+17.7 ps at TT, +20.0 ps at SS) | same whole run |
 | Cluster clocks, sign-off | slew 60 ps, port skew | clock slew **38.2 ps** at TT (`u_bcast.ld_stage_valid[2]`); port skew 26.8 ps, latency 541.3 ps at SS, skew 72.9 ps | same whole run |
 | Cluster electrical, sign-off | no slew, capacitance or fanout violation | passes, 13 of 13 items | same whole run |
@@ -128,8 +128,8 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   at FF (33.0 ps at SS); its clock ECO trims by the SS arrivals alone.
 - The power comparison of the top's own cells: the virus draws less than the sustained workload as whole-run
   averages (10.245 against 10.939 mW), more over the virus window (15.672 mW).
-- The cluster's `--release` run was not run on this pass's build, and its hand-off folder was not checked with
-  `make handoff-check`; release 1.0 and its hand-off views remain those of 4fccee8. This pass's build ran
+- The cluster's `--release` run was not run on this pass's build, and no release was cut from it; release 1.0
+  and its hand-off views remain those of 4fccee8. This pass's build ran
   stage by stage (`make lane-abstract lane-gds`, `make cluster-gds`, the whole runs and the own scripts one by
   one), not as one `make signoff`.
 - The cluster's clock ECO flips one named register (`u_vsu.c_index[138]_reg`) so that the router's incremental
