@@ -119,7 +119,7 @@ build/$(2)/7_eco.odb: build/$(2)/keys/eco
 # the SLVT flavour of their cell, which has the same outline and pins, so nothing moves and nothing is routed
 # again; swaps that would break hold are taken back. The final stage applies the swaps to the routed database.
 build/$(2)/keys/vt: build/$(2)/$$($(2)_routed).odb $$(call level_common,$(2)) flow/common/vt_eco.tcl flow/$(2)/setup.tcl \
-		constraints/$(2).func.sdc FORCE
+		$$(wildcard flow/$(2)/vt.tcl) constraints/$(2).func.sdc FORCE
 	$$(update_key)
 
 build/$(2)/7_vt.swaps: build/$(2)/keys/vt

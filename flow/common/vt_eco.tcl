@@ -4,12 +4,14 @@
 # the implant layers inside the cell, so a cell can take a faster flavour with no move and no new routing. This
 # stage reads the routed layout with its extracted wires at both corners, then:
 #   1. gives the driver of each pin over the slew limit at SS the SLVT flavour;
-#   2. gives every data cell on a path that misses setup (by the margin) at SS the SLVT flavour, in rounds;
+#   2. gives every data cell on a path that misses setup (by the margin) at SS the SLVT flavour, in rounds, and
+#      then every data cell on a path from an input port that misses the level's margin for those paths;
 #   3. takes back each swap whose cell then lies on a path that misses hold at FF;
 #   4. where the level asks, gives the cells of paths that still miss hold at FF the slower RVT flavour, the
 #      launching register last.
-# Clock tree cells and clock gates are left as they are; registers, hold delay cells and tie cells change only as
-# drivers of slow pins, and registers also as the launching register of a path that misses hold.
+# Clock tree cells and clock gates are left as they are; registers and tie cells change only as drivers of slow
+# pins, and registers also as the launching register of a path that misses hold. Hold delay cells change only as
+# drivers of slow pins too, unless the level sets vt_delay_cells (below).
 #
 # The stage writes the swaps (7_vt.swaps: a Tcl list of instance, new master and old master on each line), and the final stage applies them
 # to the routed database. It saves no database of its own, since a database written after extraction lost
@@ -24,6 +26,10 @@ set ::clock_tree_built 1
 read_constraints
 apply_flow_settings
 set block [ord::get_db_block]
+# A level's own settings of this stage, where it has them
+if {[file exists $flow_dir/$::env(DESIGN)/vt.tcl]} {
+  source $flow_dir/$::env(DESIGN)/vt.tcl
+}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -41,11 +47,24 @@ set slew_target [expr {$max_slew * 0.97}]
 set setup_margin [expr {[info exists vt_setup_margin] ? $vt_setup_margin : 2.0}]
 set hold_margin 2.0
 set rounds 4
+# A level whose input ports are timed at the next level up from another reference may keep more setup margin on
+# the paths from its inputs (vt_input_setup_margin, ps): the flat timing of the cluster with its lanes counts an
+# input's budget from the mean arrival over every register, the lanes' included, which lies later than the
+# top's own mean arrival that the cluster's constraints take alone
+set input_setup_margin [expr {[info exists vt_input_setup_margin] ? max($vt_input_setup_margin, $setup_margin) : $setup_margin}]
+# A level that sets vt_delay_cells lets the delay cells of hold repair take the SLVT flavour, like other data
+# cells, on paths that miss the setup margin: the hold repair at global routing puts them in on an estimate, and
+# a cell that the routed extraction shows to hold more than it needs still takes its full delay out of setup.
+# The hold step keeps such a swap only where every path through the cell keeps vt_delay_cell_hold_margin (ps) of
+# hold slack at FF, since hold is what the cell is there for.
+set delay_cell_swaps [expr {[info exists vt_delay_cells] && $vt_delay_cells}]
+set delay_cell_hold_margin [expr {[info exists vt_delay_cell_hold_margin] ? $vt_delay_cell_hold_margin : $hold_margin}]
 
 # The SLVT twin of a cell's master, or nothing where the cell must keep its own. Clock gates, latches, taps and
-# fill always keep theirs. Registers, the delay cells of hold repair and tie cells keep theirs on setup paths, and
-# may change only as drivers of slow pins (in the cluster, 59 of 88 such drivers were the lanes' port registers
-# and 9 hold delay cells); the hold step takes a swap back where it breaks hold.
+# fill always keep theirs. Registers and tie cells keep theirs on setup paths, and may change only as drivers of
+# slow pins (in the cluster, 59 of 88 such drivers were the lanes' port registers and 9 hold delay cells); the
+# delay cells of hold repair too, unless the level sets vt_delay_cells. The hold step takes a swap back where it
+# breaks hold.
 proc slvt_twin {inst {drivers_too 0}} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]} {
@@ -54,7 +73,10 @@ proc slvt_twin {inst {drivers_too 0}} {
   if {[regexp {^(ICG|DHL|DLL|TAPCELL|FILLER|DECAP)} $base]} {
     return ""
   }
-  if {!$drivers_too && [regexp {^(DFF|SDF|HB|TIE)} $base]} {
+  if {!$drivers_too && [regexp {^(DFF|SDF|TIE)} $base]} {
+    return ""
+  }
+  if {!$drivers_too && !$::delay_cell_swaps && [regexp {^HB} $base]} {
     return ""
   }
   return "${base}_ASAP7_75t_SL"
@@ -153,12 +175,65 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[dict size $swapped] == $before} break
 }
 
-# 3. Hold: take back each swap whose cell now lies on a path that misses hold at FF
+# 2b. Setup on the paths from the input ports, where the level keeps more margin on them: every data cell on the
+# worst path to each endpoint that such a path misses by that margin, in rounds. The cells are taken from the
+# paths first, since a swap invalidates the path objects found before it.
+proc input_path_cells {margin} {
+  set names {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && ![$inst isBlock]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+# The worst path from an input port over every path group, and the number of endpoints that such paths reach
+# with less than the margin
+proc worst_input_slack {margin} {
+  set worst ""
+  set short 0
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack < $margin} {
+      incr short
+    }
+    if {$worst eq "" || $slack < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    return "none"
+  }
+  return [format "%.1f ps (%s to %s), %d endpoints under %.1f ps" [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] $short $margin]
+}
+if {$input_setup_margin > $setup_margin} {
+  puts "vt: worst setup from an input port [worst_input_slack $input_setup_margin]"
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set before [dict size $swapped]
+    foreach name [input_path_cells $input_setup_margin] {
+      swap_to_slvt [$block findInst $name]
+    }
+    puts [format "vt: input round %d, %d cells swapped in all, worst setup from an input port %s" $round \
+      [dict size $swapped] [worst_input_slack $input_setup_margin]]
+    if {[dict size $swapped] == $before} break
+  }
+}
+
+# 3. Hold: take back each swap whose cell now lies on a path that misses hold at FF, by the delay cells' own
+# margin for a delay cell
 set taken_back 0
 dict for {name master} $swapped {
   set inst [$block findInst $name]
+  set margin [expr {[string match HB* $master] ? max($delay_cell_hold_margin, $hold_margin) : $hold_margin}]
   foreach pin [output_pins $inst] {
-    if {$pin ne "NULL" && [get_property $pin slack_min] < $hold_margin} {
+    if {$pin ne "NULL" && [get_property $pin slack_min] < $margin} {
       replace_cell [get_cells $name] $master
       dict unset swapped $name
       incr taken_back
@@ -200,6 +275,18 @@ proc input_hold_slacks {inst} {
   }
   return $slacks
 }
+# A pin misses the setup margin, or lies on a path from an input port that misses the margin for those paths
+proc misses_setup_margin {pin} {
+  set slack [get_property $pin slack_max]
+  if {$slack < $::setup_margin} {
+    return 1
+  }
+  if {$slack >= $::input_setup_margin} {
+    return 0
+  }
+  set path [lindex [find_timing_paths -from [all_inputs] -through $pin -path_delay max] 0]
+  return [expr {$path ne "" && [get_property $path slack] < $::input_setup_margin}]
+}
 set hold_swaps 0
 if {[info exists vt_hold_slowdown] && $vt_hold_slowdown} {
   # A swap invalidates the path objects found before it, so take the endpoints first and find each one's
@@ -229,7 +316,7 @@ if {[info exists vt_hold_slowdown] && $vt_hold_slowdown} {
       replace_cell [get_cells $name] $twin
       set keeps 1
       foreach pin [output_pins $inst] {
-        if {$pin ne "NULL" && [get_property $pin slack_max] < $setup_margin} {
+        if {$pin ne "NULL" && [misses_setup_margin $pin]} {
           set keeps 0
         }
       }
@@ -259,5 +346,8 @@ dict for {name master} $swapped {
 close $channel
 
 report_stage_corners 7_vt extracted
+if {$input_setup_margin > $setup_margin} {
+  puts "vt: worst setup from an input port after the swaps [worst_input_slack $input_setup_margin]"
+}
 file rename -force $build_dir/7_vt.swaps.new $build_dir/7_vt.swaps
 puts "saved $build_dir/7_vt.swaps"
