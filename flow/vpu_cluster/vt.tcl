@@ -2,17 +2,16 @@
 # in a file of their own, which only that stage reads, so that they key that stage alone.
 
 # The paths from the input ports keep 25 ps of setup margin. The flat timing of the cluster with its lanes counts
-# an input's budget from the mean arrival over every register, the lanes' included: in the thirteenth full pass
-# from a lane register's clock pin at 591.7 ps (late, SS), where sign-off on the cluster alone counts it from a
-# top register's at 581.9 ps; the path from cmp_ready into cmp_data[17]_reg, at +13.3 ps on this stage's
-# extraction, read +4.3 ps at sign-off and -5.4 ps flat (run record 'Fourteenth full pass'). 18.7 ps lie between
-# this stage's figure and the flat one, so 25 ps leaves about 6 ps there.
+# an input's budget from the register nearest the mean arrival over every register, the lanes' included, which
+# lies about 10 ps (late, SS) after the one that the cluster's sign-off takes from the top's registers alone.
+# With the difference between this stage's extraction and sign-off's, a path from an input reads about 19 ps
+# less in flat timing than here (run record 'Fourteenth full pass'), so 25 ps leaves about 6 ps there.
 set vt_input_setup_margin 25.0
 
-# The hold repair at global routing put delay cells of 104 to 116 ps (SS) on the paths from cmp_ready, cmd_data,
-# cmd_valid and axi_awready, where sign-off's extraction leaves them 52 to 114 ps of hold slack at FF, of which
-# the cells take 46 to 61 ps. Delay cells may take the SLVT flavour where they stand on a path short of its setup
-# margin, as long as every path through them keeps 10 ps of hold slack at FF on this stage's extraction (sign-off
-# read the thirteenth pass's hold 3.3 ps better than this stage: +5.7 against +2.4 ps).
+# The hold repairs at global routing and in the clock ECO work on estimates, and on the routed extraction some
+# of their delay cells hold more than they need: on the paths from the input ports they keep 52 to 114 ps of
+# hold slack at FF in flat timing beside their own 46 to 69 ps. Delay cells may take the SLVT flavour where
+# they stand on a path short of its setup margin, as long as every path through them keeps 10 ps of hold slack
+# at FF on this stage's extraction, which reads hold about 3 ps worse than sign-off.
 set vt_delay_cells 1
 set vt_delay_cell_hold_margin 10.0
