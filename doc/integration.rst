@@ -494,8 +494,8 @@ ignored, so the long wires to the lanes' scan pins stay quiet in functional
 use. Sign-off times two modes, functional and shift, and no separate
 capture mode.
 
-In the thirteenth full pass each lane chain held 1,923 or 1,924 flip-flops
-(run record "Thirteenth full pass: repairs and a new layout"). The project's scan shift simulation traces every
+In the fourteenth full pass each lane chain held 1,923 or 1,924 flip-flops
+(run record "Fourteenth full pass"). The project's scan shift simulation traces every
 chain of the final netlists, shifts a random pattern through all twenty at
 once with the settings above, and reports each chain's length and whether
 it inverts. These figures are listed at the end.
@@ -520,13 +520,12 @@ itself, and you should treat them as estimates.
 Figures from the final sign-off run
 -----------------------------------
 
-The figures below come from the thirteenth full pass at 896dad1 (run record "Thirteenth full pass: repairs
-and a new layout"): the cluster's whole sign-off run on its routed layout, which is not signed off (SIGNOFF
-OPEN: the size bar is open; see the README), the lane's whole run, which is, the project's IR margin script
-on both, and the scan shift simulation of the final netlists; the timing views are those that ``make
-handoff`` wrote from the same databases. The rail current is the power at the virus over the supply of the
-slow corner, 0.63 V. Release 1.0 (4fccee8) was handed off from the eleventh full pass's layout, before the
-repairs of the thirteenth, and its figures differ from these.
+The figures below come from the fourteenth full pass at f6ce368 (run record "Fourteenth full pass"): the
+cluster's whole sign-off run on its routed layout, which is not signed off (SIGNOFF OPEN: the size bar is
+open; see the README), the lane's whole run, which is, the project's IR margin script on both, and the scan
+shift simulation of the final netlists; the timing views are those that ``make handoff`` wrote from the same
+databases. The rail current is the power at the virus over the supply of the slow corner, 0.63 V. Release 1.0
+(4fccee8) was handed off from the eleventh full pass's layout, and its figures differ from these.
 
 .. list-table:: Figures from the final sign-off run
    :header-rows: 1

@@ -15,8 +15,8 @@ vpu_cluster,exceptions,22
 vpu_cluster,hold_slack_ns,0.005714
 vpu_cluster,max_delays_ns,33.0518
 vpu_cluster,period_ns,1.01725
-vpu_cluster,power_mw,281.734
-vpu_cluster,setup_slack_ns,0.004311
+vpu_cluster,power_mw,281.735
+vpu_cluster,setup_slack_ns,0.010026
 vpu_cluster,synth_cells,50537
 vpu_cluster,timed_endpoints,47144
 vpu_cluster,wire_length_um,666314

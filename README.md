@@ -10,67 +10,61 @@ and placed four times in `vpu_cluster`). The specification is
 [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed cluster of the thirteenth full pass, 504 x 302 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
+![Routed cluster, 504 x 302 um: load staging SRAMs (red) at the west end, four lanes along the north, the top's logic in the band below them, store staging register files in the southeast](runs/cluster.png)
 
 ## Status
 
 **The lane is signed off. The cluster's whole run gives SIGNOFF OPEN: every check passes but `size`, which
 stands in `signoff/pending`, so the cluster is not signed off. Release 1.0 (commit 4fccee8) is unchanged; the
-figures below are this thirteenth pass's, built at 896dad1.**
-In this thirteenth full pass four faults of the RTL were mended, each with a test in `vpu_cluster_tb` that
-fails on the RTL before the mend: W data no longer waits for `AWREADY` (a subordinate that waits for `WVALID`
-first deadlocked every store), an operation-table entry of `vlu` or `vsu` leaves only once its range is done
-(zero-length memory operations stranded the table), the core side of the ring handshake is reset with the ring
-and answers a request that a core reset meets as not done (a read of `ID` came back done with 0, and writes
-answered status 1 had been done), and the AXI enable registers take a synchronous clear, so they are scanned.
-The floorplan and scan check now counts every flip-flop, and the load staging channel is 9.96 um (was 12.93),
-within the requirements' 10 um. Both levels were built again from synthesis: the lane, whose RTL did not change, gives
-SIGNOFF PASS (28 checks) with every figure that `runs/signoff.csv` records equal to the twelfth pass's; the cluster gives SIGNOFF OPEN with 28 checks passing
-(setup +4.3 ps, hold +5.7 ps at FF, clock slew 38.2 ps, IR drop 1.594% and 1.565% against 2%, DRC and LVS
-among them). The flat timing script now fails by 5.4 ps on one input path that sign-off passes by 4.3 ps (it
-counts the port's budget from another reference), and the clock insertion (637.7 ps against 595 ps), the lane's
-skew (40.7 ps at FF) and the top's power comparison stay open. Run record "Thirteenth full pass: repairs and a
-new layout", [runs/thirteenth_full_pass.rst](runs/thirteenth_full_pass.rst).
+figures below are the fourteenth full pass's, built at f6ce368.**
+Both levels are laid out from synthesis, routed with no violation and closed by scripted ECO stages on their
+routed extraction (clock trims or taps, then threshold-voltage swaps). The lane gives SIGNOFF PASS (28 checks).
+The cluster gives SIGNOFF OPEN with 28 checks passing (setup +10.0 ps, hold +5.7 ps at FF, clock slew 38.2 ps,
+IR drop 1.594% and 1.565% against 2%, DRC and LVS among them). The project's own scripts pass, flat timing
+across both extracted netlists among them (setup +5.8 ps, hold +5.7 ps), except the clock insertion targets
+(637.7 ps against 595 ps) and the top's power comparison; the lane's skew is 40.7 ps at FF against 40 ps.
+Run record "Fourteenth full pass", [runs/fourteenth_full_pass.rst](runs/fourteenth_full_pass.rst).
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | c78e8ba (RTL repairs; the lane's RTL and layout unchanged), thirteenth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record`), `goals` |
-| Lane utilization | 53% on the final routed lane | 52.84% (cells 10,626.8 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core), rounds to 53% | own script `make utilization`, thirteenth full pass, on the lane after its clock ECO |
-| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (its recorded figures equal the twelfth pass's, whose `--release` run gave SIGNOFF PASS, 29 checks) | c78e8ba (RTL repairs; the lane's RTL and layout unchanged), thirteenth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record`) |
+| Lane outline | at most 23,000 um2, 0.49 to 0.51 | 106.272 x 212.490 um, 22,581.7 um2, 0.500 | f6ce368, fourteenth full pass, lane's whole run (`signoff run signoff/vpu_lane.toml -j 4 --record`), `goals` |
+| Lane utilization | 53% on the final routed lane | 52.84% (cells 10,626.8 um2 with banks 1,123.6 um2 over a 22,238.6 um2 core), rounds to 53% | own script `make utilization`, fourteenth full pass, on the lane after its clock ECO |
+| Lane, whole sign-off run | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | f6ce368, fourteenth full pass, lane's whole run |
 | Lane setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup +5.8 ps, hold +8.1 ps at FF | same run |
 | Lane static IR drop | 0.4% per rail (the lane's share) | 0.375% VDD (2.36 mV), 0.297% VSS (1.87 mV) at the bank clock buffer `clock_bank_500` | same run |
 | Lane power under the virus, SS | (for IR) | 58.20 mW (internal 35.98, switching 10.51, leakage 1.71, banks 31.91) | same run |
 | Lane clock, sign-off | built tree; re-derived share: 250 ps pin to registers, 40 ps skew | `clocks` passes: latency 250.3 ps at SS, skew **40.7 ps** at FF (33.0 ps at SS, 36.3 ps at TT; over 40, open), clock slew 55.6 ps | same run |
-| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 15.262 against 10.752 mW (1.42 x), PASS; top's own cells on the routed cluster 10.245 against 10.939 mW on whole runs, FAIL, and 15.672 mW over the virus window (open) | own script `make power-compare`, thirteenth full pass, final databases |
+| Virus against sustained standard-cell power, SS | virus higher at both levels | lane 15.262 against 10.752 mW (1.42 x), PASS; top's own cells on the routed cluster 10.246 against 10.940 mW on whole runs, FAIL, and 15.673 mW over the virus window (open) | own script `make power-compare`, fourteenth full pass, final databases |
 | Lane routing, DRC, LVS, electrical, mutants | pass | pass | same run |
-| Cluster outline | at most 165,000 um2, 1.62 to 1.72; channels at most 10 um | 503.982 x 301.860 um, 152,132 um2, 1.670; load staging channel 9.96 um (was 12.93) | 896dad1, thirteenth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`), `goals`; floorplan check |
-| Cluster global route | no overflow, setup near 0 | no overflow (12.64%); setup +0.4 ps, hold +9.9 ps on the routed estimate | 0fd6ac3, thirteenth full pass |
+| Cluster outline | at most 165,000 um2, 1.62 to 1.72; channels at most 10 um | 503.982 x 301.860 um, 152,132 um2, 1.670; load staging channel 9.96 um | f6ce368, fourteenth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`), `goals`; floorplan check |
+| Cluster global route | no overflow, setup near 0 | no overflow (12.64%); setup +0.4 ps, hold +9.9 ps on the routed estimate | 0fd6ac3, thirteenth full pass (the fourteenth keeps its routed database) |
 | Cluster detailed route | 0 violations | 0 after the first route (22 min 38 s, 8 threads, peak 11.9 GB) and after the clock ECO's route of the changed nets; the ECO flips one register whose pin stopped the router's incremental run (DRT-1231) | 896dad1, thirteenth full pass |
-| Cluster clock taps after routing | gated and ungated top registers together | the west column's gate tap 27.6 ps ahead of the register taps on extraction; one delay buffer, one clock buffer ahead of 10 slow register clock pins and 10 hold cells, then only the changed nets routed: setup -31.6 ps, hold +5.7 ps | 896dad1, thirteenth full pass, clock ECO stage |
-| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better | setup +10.0 ps, hold +2.4 ps (61 threshold-voltage swaps) | 896dad1, thirteenth full pass, threshold-voltage ECO |
-| Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC, LVS, routing, grid, IR, power, clocks, electrical, slack, crossings, equivalence, RTL, gate-level runs 24 of 24, mutants, levels among them); `size` open | 896dad1, thirteenth full pass, cluster's whole run (`signoff run signoff/vpu_cluster.toml -j 10 --record`) |
-| Cluster, `--release` run | nothing open | not run in this pass; the eleventh pass's gave SIGNOFF FAIL on `size` alone | 4fccee8, eleventh full pass |
-| Hand-off views | every view built, the folder's own check passes | this pass's `make handoff` built every view of both levels, and `make handoff-check` passed (4,159 checks); release 1.0's hand-off (4fccee8) is unchanged | 896dad1, thirteenth full pass |
-| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+4.3 ps** at func SS (`cmp_ready` into `cmp_data[17]_reg`); hold **+5.7 ps** at FF (+17.7 ps at TT, +20.0 ps at SS) | same whole run |
+| Cluster clock taps after routing | gated and ungated top registers together | one delay buffer ahead of the west column's gate tap (27.6 ps early on extraction), one clock buffer ahead of 10 slow register clock pins and 10 hold cells, only the changed nets routed | 896dad1, thirteenth full pass, clock ECO stage |
+| Cluster setup and hold, flow's own extraction (SS, FF) | 0 or better; 25 ps on paths from input ports | setup +10.0 ps, hold +2.4 ps; paths from input ports +26.9 ps (76 threshold-voltage swaps) | f6ce368, fourteenth full pass, threshold-voltage ECO |
+| Cluster, whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC, LVS, routing, grid, IR, power, clocks, electrical, slack, crossings, equivalence, RTL, gate-level runs 24 of 24, mutants, levels among them); `size` open | f6ce368, fourteenth full pass, cluster's whole run |
+| Cluster, `--release` run | nothing open | not run on this build; the eleventh pass's gave SIGNOFF FAIL on `size` alone | 4fccee8, eleventh full pass |
+| Hand-off views | every view built, the folder's own check passes | `make handoff` built every view of both levels, and `make handoff-check` passed (4,159 checks); release 1.0's hand-off (4fccee8) is unchanged | f6ce368, fourteenth full pass |
+| Cluster setup and hold, sign-off (extracted, func and shift, SS/TT/FF) | 0 or better | setup **+10.0 ps** at func SS (`u_vsu.rx_read[0]_reg` into `u_vsu.u_stage_high.u_mem`); hold **+5.7 ps** at FF (+17.7 ps at TT, +20.0 ps at SS) | same whole run |
 | Cluster clocks, sign-off | slew 60 ps, port skew | clock slew **38.2 ps** at TT (`u_bcast.ld_stage_valid[2]`); port skew 26.8 ps, latency 541.3 ps at SS, skew 72.9 ps | same whole run |
 | Cluster electrical, sign-off | no slew, capacitance or fanout violation | passes, 13 of 13 items | same whole run |
 | Cluster DRC and LVS, sign-off | clean | `drc` and `lvs` pass | same whole run |
 | Cluster static IR drop | 2.0% per rail (the top's share) | VDD 1.594%, VSS 1.565% (10.0 mV at `u_vsu.u_stage_high.u_mem`). Sign-off counts each SRAM at its Liberty power plus the specification's figure, so the figure errs high | same whole run |
-| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.462%, VSS 2.327%, PASS ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, thirteenth full pass, on both whole runs |
-| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | **FAIL**: setup **-5.4 ps** at func SS from `cmp_ready` to `cmp_data[17]_reg` (the script counts the port's budget from a lane register's clock pin, 591.7 ps, where sign-off counts it from the mean arrival, 541.3 ps, and reads +4.3 ps); every other slack passes, hold +5.7 ps at FF; every crossing under its `set_max_delay` (open; twelfth pass PASS, setup +5.8 ps) | own script `make flat-timing`, thirteenth full pass, on both whole runs' views |
-| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 637.7 ps (open); skew **87.9 ps** (passes); lane pins up to 322.0 ps (open), 12.9 ps apart (passes); lane pin to registers 285 ps and skew inside a lane 48.2 ps, set by the banks' clock pins (open). Twelfth pass: 645.9 ps, 94.5 ps | own script `make clock-insertion`, thirteenth full pass, same views |
-| SLVT share | at most 32% | lane 16.25%, cluster 5.18% | own script `make slvt`, thirteenth full pass |
-| Scan shift | every chain flushes | lane: 4 chains flush; cluster: 20 chains flush, the AXI enable registers now among them (top chains 3,577, 3,577, 3,578 and 125) | own scripts `make scan-lane`, `make scan-cluster`, thirteenth full pass |
-| 128-element VMAC | 16 cycles | 16 cycles | sign-off bench, thirteenth full pass |
-| Load stream | 128 bits per cycle | 128 | sign-off bench, thirteenth full pass |
-| Store stream | 128 bits per cycle | 128 (also against a subordinate that takes W ahead of AW, `+test=axi,axi_wfirst`) | sign-off bench, thirteenth full pass |
-| MAC-to-MAC chaining | at most 9 cycles | 8 as `va`, 6 as `vd` | sign-off bench, thirteenth full pass |
+| IR margin, lane plus top at 1.25 x the virus power | at most 3% per rail | VDD 2.462%, VSS 2.327%, PASS; the maps' worst points 2.21% and 2.29% ([runs/ir_map_VDD.png](runs/ir_map_VDD.png), [runs/ir_map_VSS.png](runs/ir_map_VSS.png)) | own scripts `make ir-margin`, `make ir-maps`, fourteenth full pass, on both whole runs |
+| Flat timing, both extracted netlists | setup and hold 0 or better, both modes, SS/TT/FF | **PASS**: setup +5.8 ps at func SS (inside the lanes; from an input port +8.2 ps, `cmd_data[23]` into `u_cmd_queue.entries[407]_reg`), hold +5.7 ps at FF and +19.6 ps at SS; every crossing under its `set_max_delay` | own script `make flat-timing`, fourteenth full pass, on both whole runs' views |
+| Clock insertion, flat, func SS | port to registers 595 ps (derated); skew 100 ps; re-derived split: port to lane pins 315 ps within 15 ps, lane pin to registers 250 ps | 637.7 ps (open); skew **87.9 ps** (passes); lane pins up to 322.0 ps (open), 12.9 ps apart (passes); lane pin to registers 285 ps and skew inside a lane 48.2 ps, set by the banks' clock pins (open) | own script `make clock-insertion`, fourteenth full pass, same views |
+| SLVT share | at most 32% | lane 16.25%, cluster 5.21% | own script `make slvt`, fourteenth full pass |
+| Scan shift | every chain flushes | lane: 4 chains flush; cluster: 20 chains flush (top chains 3,577, 3,577, 3,578 and 125) | own scripts `make scan-lane`, `make scan-cluster`, fourteenth full pass |
+| 128-element VMAC | 16 cycles | 16 cycles | sign-off bench, fourteenth full pass |
+| Load stream | 128 bits per cycle | 128 | sign-off bench, fourteenth full pass |
+| Store stream | 128 bits per cycle | 128 (also against a subordinate that takes W ahead of AW, `+test=axi,axi_wfirst`) | sign-off bench, fourteenth full pass |
+| MAC-to-MAC chaining | at most 9 cycles | 8 as `va`, 6 as `vd` | sign-off bench, fourteenth full pass |
 | Power virus bank duty | 100% read and write, every bank | 100% on all 16 banks | 019eded, `+test=virus` |
-| Coverage, lines and branches | at least 90% | cluster 99.8% and 99.4%, lane 99.8% and 99.1% | thirteenth full pass, both whole runs |
-| Lane cells | about 28,000 | 73,022 synthesized | thirteenth full pass, lane's `size` |
-| Top's own cells | about 15,000 | 50,537 synthesized, 45,545 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 65,274 placed | thirteenth full pass, cluster's `size` |
+| Coverage, lines and branches | at least 90% | cluster 99.8% and 99.4%, lane 99.8% and 99.1% | fourteenth full pass, both whole runs |
+| Lane cells | about 28,000 | 73,022 synthesized | fourteenth full pass, lane's `size` |
+| Top's own cells | about 15,000 | 50,537 synthesized, 45,545 of them logic cells (sign-off's `size`: at most 45,000 against the locked 30,000, open); 65,274 placed | fourteenth full pass, cluster's `size` |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; this pass is in
+[runs/fourteenth_full_pass.rst](runs/fourteenth_full_pass.rst), the thirteenth in
 [runs/thirteenth_full_pass.rst](runs/thirteenth_full_pass.rst), the twelfth in
 [runs/lane_clock_trims.rst](runs/lane_clock_trims.rst), the eleventh in
 [runs/eleventh_full_pass.rst](runs/eleventh_full_pass.rst), the tenth in
@@ -85,31 +79,37 @@ The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record; thi
 
 Closed at this stage:
 
-- The repairs of the thirteenth pass: W data ahead of `AWREADY`, zero-length memory operations, ring accesses
-  across a core reset and the scan of the AXI enable registers, each with its test (`axi_wfirst`,
-  `zero_length`, `ring_reset_race`; the floorplan and scan check for the scan), seen to fail before the mend
-  and to pass after it; the load staging channel at 9.96 um, which the floorplan check now holds to 10 um.
-- The lane: SIGNOFF PASS in one whole run on the repaired RTL (its RTL and layout did not change), with IR drop,
-  its own clock tree and 53% utilization; the twelfth pass's `--release` run, with the same recorded figures, passed.
-- The cluster: every sign-off check but `size` passes in one whole run on the new layout, among them DRC, LVS,
-  routing, clocks (clock slew 38.2 ps), electrical, slack (setup +4.3 ps, hold +5.7 ps at FF), IR drop (1.59%
-  and 1.57% against 2%), power, crossings, equivalence, the gate-level runs and `levels`.
+- The function that the tests exercise: the W channel reads the store staging once a burst's AW is queued,
+  whatever the subordinate does with `AWREADY` (`axi_wfirst`); zero-length memory operations leave the
+  operation table (`zero_length`); a ring access across a core reset is answered done only if performed
+  (`ring_reset_race`); every flip-flop of the top but the reset synchronizer stages is on a scan chain (the
+  floorplan and scan check).
+- The lane: SIGNOFF PASS in one whole run, with IR drop, its own clock tree and 53% utilization; the twelfth
+  pass's `--release` run, with the same recorded figures, passed.
+- The cluster: every sign-off check but `size` passes in one whole run, among them DRC, LVS, routing, clocks
+  (clock slew 38.2 ps), electrical, slack (setup +10.0 ps, hold +5.7 ps at FF), IR drop (1.59% and 1.57%
+  against 2%), power, crossings, equivalence, the gate-level runs and `levels`.
+- Flat timing across both extracted netlists: setup and hold pass in both modes at SS, TT and FF. The cluster's
+  threshold-voltage ECO keeps 25 ps of setup margin on the paths from its input ports, since the flat timing
+  counts their budget from a later reference than the cluster alone (`flow/vpu_cluster/vt.tcl`).
 - The top's clock taps measured on the routed extraction and brought together by a scripted ECO stage, which
   also repairs slow register clock pins, slew and hold on the extracted wires and routes only what it changed.
 - The clock skew across lanes and top: 87.9 ps against 100 ps on flat extracted timing.
-- The lane's clock measured on its routed extraction and trimmed by a scripted ECO stage, in two rounds:
-  sign-off's skew 46.6 to 40.7 ps, with the lane still at SIGNOFF PASS.
-- The outlines: the lane at 53% and the cluster at 5:3 with every SRAM upright, both within the
-  specification's goals; the floorplan check holds them in CI and rejects the fourth pass's 1.454 outline.
-- IR margin at 1.25 times the virus power, lane and top added, within 3% on both rails (2.462% and 2.327%);
-  both rails' maps are committed.
-- Both levels' scan chains flush; the SLVT share is 16.25% (lane) and 5.18% (cluster) against 32%.
+- The lane's clock measured on its routed extraction and trimmed by a scripted ECO stage, in two rounds.
+- The outlines: the lane at 53% and the cluster at 5:3 with every SRAM upright and the load staging channel at
+  9.96 um, all within the specification's goals; the floorplan check holds them in CI (channels at most 10
+  um) and rejects the fourth pass's 1.454 outline.
+- IR margin at 1.25 times the virus power, lane and top added, within 3% on both rails; both rails' maps are
+  committed.
+- Both levels' scan chains flush; the SLVT share is 16.25% (lane) and 5.21% (cluster) against 32%.
 - Every testbench run passes on the RTL, and sign-off's `lock`, `design`, `bench` and `coverage` pass at both
   levels, in CI. The memory ordering is model-checked (`make model`), and each review finding has its
   covering run ([doc/design_review.rst](doc/design_review.rst)).
 - The project's own scripts reject their bad inputs: scan shift, flat timing and clock insertion, IR margin,
   power comparison, utilization and SLVT share, the bump feed points, the floorplan outline and scan count,
   the hand-off folder and the IR maps.
+- `make signoff` ran as one command on this pass's build (the stages that it found current were not run
+  again): both whole runs, every own script and the results table.
 
 Open (each with its best figure above and its cause in `signoff/pending` or the run record):
 
@@ -118,36 +118,32 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   Nothing was padded or cut, and the locked cell limits are twice the estimates (`signoff/pending`). This one
   item keeps the cluster at SIGNOFF OPEN and its `--release` run at SIGNOFF FAIL, so release 1.0 (4fccee8)
   hands off a cluster that is not signed off.
-- Flat timing: setup -5.4 ps at func SS from `cmp_ready` to `cmp_data[17]_reg`, through a 106.5 ps hold cell.
-  The script counts the port's budget from a lane register's clock pin (591.7 ps), sign-off from the top's
-  mean register arrival (541.3 ps), where the path passes by 4.3 ps. Not repaired in this pass (pending row
-  `flat_timing`).
 - The clock insertion targets: port to registers 637.7 ps against 595 ps, the lane pins at up to 322.0 ps
   against the re-derived 315 ps, and 285 ps from a lane pin to its registers against 250 ps, with 48.2 ps of
   skew inside a lane that the banks' clock pins set. The lane's own skew at sign-off is 40.7 ps against 40 ps
   at FF (33.0 ps at SS); its clock ECO trims by the SS arrivals alone.
 - The power comparison of the top's own cells: the virus draws less than the sustained workload as whole-run
-  averages (10.245 against 10.939 mW), more over the virus window (15.672 mW).
-- The cluster's `--release` run was not run on this pass's build, and no release was cut from it; release 1.0
-  and its hand-off views remain those of 4fccee8. This pass's build ran
-  stage by stage (`make lane-abstract lane-gds`, `make cluster-gds`, the whole runs and the own scripts one by
-  one), not as one `make signoff`.
+  averages (10.246 against 10.940 mW), more over the virus window (15.673 mW).
+- The cluster's `--release` run was not run on this build, and no release was cut from it; release 1.0 and its
+  hand-off views remain those of 4fccee8. `make signoff` has not run from an empty build on this RTL.
 - The cluster's clock ECO flips one named register (`u_vsu.c_index[138]_reg`) so that the router's incremental
   run does not stop at its pin (DRT-1231). The name holds for this layout only; a new layout that moves the
   register needs the step looked at again.
-- The clock tap ECO's hold repair times new buffers' nets without wires (eleventh pass: -6.4 ps of hold until
-  the threshold-voltage ECO).
+- The hold repairs at global routing (on estimates) and in the clock tap ECO (new buffers' nets timed without
+  wires) put in delay cells that the routed layout partly does not need: on the cluster's input paths 52 to 114
+  ps of hold slack at FF beside cells of 46 to 69 ps. The threshold-voltage ECO speeds such cells up where setup
+  needs it, but does not take them out.
 - Repeated code: the cluster's clock ECO (`flow/vpu_cluster/clock_eco.tcl`) repeats the pin grouping of
   `split_slow_clock_nets` (`flow/common/route_repairs.tcl`), and `duplicates --change --base 135d999` finds
-  two pairs that the twelfth pass added: the session opening and the repair and routing steps of the lane's
-  clock ECO against the cluster's, and the opening against `flow/common/vt_eco.tcl`. Folding them in changes
-  the lane's clock ECO inputs, so it waits for the next rebuild of the lane.
+  two pairs: the session opening and the repair and routing steps of the lane's clock ECO against the
+  cluster's, and the opening against `flow/common/vt_eco.tcl`. Folding them in changes the lane's clock ECO
+  inputs, so it waits for the next rebuild of the lane.
 - Mutants: the cluster's draw leaves five survivors (26 of 30 and 19 of 20 caught), each shown in a scratch
   build to change nothing at the ports (run records "Mutants of the first passing bench" and "Thirteenth full
-  pass").
+  pass: repairs and a new layout").
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in a dry run on 0fd6ac3 (18 minutes, beside flow runs), in a clean clone with an
-  empty HOME.
+- CI (`.ci/run`) passed in a dry run on 0fd6ac3, cec19a0 and a2183bb, in a clean clone with an empty HOME;
+  this pass's commits are in the run record.
 
 ## Using the repository
 
