@@ -186,5 +186,8 @@ The figures come from the build at f6ce368. The commit after it (86dec1a) rewrit
 only; ``make cluster-gds`` on it ran the threshold-voltage stage again, which wrote
 the same swaps, and the final stage did not run.
 
+CI (``.ci/run`` in a clean clone with an empty HOME) passed in a dry run on 8c452cf, the commit that recorded this
+pass.
+
 Not done in this pass: the cluster's ``--release`` run, a ``make signoff`` from an empty build, and the lane's
 ``--release`` run on this build.

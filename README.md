@@ -142,8 +142,7 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   build to change nothing at the ports (run records "Mutants of the first passing bench" and "Thirteenth full
   pass: repairs and a new layout").
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in a dry run on 0fd6ac3, cec19a0 and a2183bb, in a clean clone with an empty HOME;
-  this pass's commits are in the run record.
+- CI (`.ci/run`) passed in a dry run on 8c452cf (about 18 minutes), in a clean clone with an empty HOME.
 
 ## Using the repository
 
