@@ -81,7 +81,7 @@
       "+test=virus",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=stride",
+      "+test=stride,far_ahead",
       "+test=chain",
       "+test=barrier",
       "+test=axi,axi_wfirst",

@@ -1489,6 +1489,113 @@ module vpu_cluster_tb;
     run_program("length 0 between other instructions and indexed blocks");
   endtask
 
+  // Sequence numbers are 8 bits and wrap, so neither memory unit may accept an
+  // operation 64 or more ahead of the other unit's oldest (Memory ordering,
+  // Ranges and ages). Each part holds one
+  // unit's oldest operation at the port for FAR_HELD_CYCLES while the other
+  // unit has FAR_OPS independent operations of one burst each, then one that
+  // overlaps the held operation FAR_OPS + 1 sequence numbers after it, where a
+  // compare without the limit reads the held operation as the younger. The
+  // other unit may issue at most FAR_LIMIT bursts while the held operation is
+  // in its table, and the overlapping access must keep program order.
+  localparam int FAR_OPS = 140;
+  localparam int FAR_LIMIT = 63;
+  localparam int FAR_HELD_CYCLES = 2500;
+
+  task automatic run_far_ahead();
+    int ar_base;
+    int aw_base;
+    int b_base;
+    int ahead;
+    u_mem.random_timing = 0;
+    u_mem.interleave = 0;
+    u_mem.write_delay = 0;
+    u_mem.hold_beat = -1;
+    power_up("");
+    clear_model_registers();
+    foreach (model_imem[i])
+      model_imem[i] = '0;
+
+    // a pattern below 0x4000, and v1 from 0x2000
+    for (int word = 0; word < 12'h400; word++)
+      for (int q = 0; q < 4; q++)
+        u_mem.mem[word][32*q +: 32] = 32'h85EBCA6B * 32'(4 * word + q) ^ 32'hC2B2AE35;
+    u_mem.keep_as_expected();
+    queue_areg(1, 32'h0000_2000);
+    queue_imem(0, instr(OP_VLD, 1, 0, 0, 1));
+    queue_imem(1, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(0, 8);
+    run_program("far ahead: load of v1");
+
+    // loads past a store whose write response comes FAR_HELD_CYCLES late:
+    // v1 to 0x4000, FAR_OPS loads from 0x1000, a load of 0x4000 into v3 and
+    // its store to 0x6000
+    u_mem.write_delay = FAR_HELD_CYCLES;
+    queue_areg(2, 32'h0000_4000);
+    queue_areg(3, 32'h0000_1000);
+    queue_areg(4, 32'h0000_6000);
+    queue_imem(0, instr(OP_VST, 1, 0, 0, 2));
+    for (int n = 1; n <= FAR_OPS; n++)
+      queue_imem(n, instr(OP_VLD, 2, 0, 0, 3));
+    queue_imem(FAR_OPS + 1, instr(OP_VLD, 3, 0, 0, 2));
+    queue_imem(FAR_OPS + 2, instr(OP_VST, 3, 0, 0, 4));
+    queue_imem(FAR_OPS + 3, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(0, 8);
+    ar_base = u_mem.ar_count;
+    b_base = u_mem.b_count;
+    ahead = -1;
+    fork
+      run_program($sformatf("far ahead: %0d loads past a store with its write response late", FAR_OPS));
+      begin
+        while (u_mem.b_count == b_base) begin
+          @(posedge core_clk);
+          #(period_ns * 0.3);
+        end
+        ahead = u_mem.ar_count - ar_base;
+        note($sformatf("%0d load bursts issued before the store's write response", ahead));
+        if (ahead > FAR_LIMIT)
+          fail($sformatf("%0d load bursts issued before the write response of the store ahead of them, at most %0d allowed",
+                         ahead, FAR_LIMIT));
+      end
+    join
+
+    // stores past a load whose first read beat comes FAR_HELD_CYCLES late:
+    // a load of 0x3000 into v5, FAR_OPS stores of v1 to 0x5000, a store of v1
+    // over 0x3000, a second load of it into v6, and both loads stored
+    u_mem.write_delay = 0;
+    queue_areg(5, 32'h0000_3000);
+    queue_areg(6, 32'h0000_5000);
+    queue_areg(7, 32'h0000_6100);
+    queue_areg(0, 32'h0000_6200);
+    queue_imem(0, instr(OP_VLD, 5, 0, 0, 5));
+    for (int n = 1; n <= FAR_OPS; n++)
+      queue_imem(n, instr(OP_VST, 1, 0, 0, 6));
+    queue_imem(FAR_OPS + 1, instr(OP_VST, 1, 0, 0, 5));
+    queue_imem(FAR_OPS + 2, instr(OP_VLD, 6, 0, 0, 5));
+    queue_imem(FAR_OPS + 3, instr(OP_VST, 5, 0, 0, 7));
+    queue_imem(FAR_OPS + 4, instr(OP_VST, 6, 0, 0, 0));
+    queue_imem(FAR_OPS + 5, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(0, 8);
+    u_mem.hold_beat = 0;
+    u_mem.hold_cycles = FAR_HELD_CYCLES;
+    aw_base = u_mem.aw_count;
+    ahead = -1;
+    fork
+      run_program($sformatf("far ahead: %0d stores past a load with its read data late", FAR_OPS));
+      begin
+        while (u_mem.hold_beat >= 0 || u_mem.now < 64'(u_mem.hold_release)) begin
+          @(posedge core_clk);
+          #(period_ns * 0.3);
+        end
+        ahead = u_mem.aw_count - aw_base;
+        note($sformatf("%0d store bursts issued before the load's first read beat", ahead));
+        if (ahead > FAR_LIMIT)
+          fail($sformatf("%0d store bursts issued before the read data of the load ahead of them, at most %0d allowed",
+                         ahead, FAR_LIMIT));
+      end
+    join
+  endtask
+
   // Core reset pulses against a ring access in flight. A status 1 answer
   // means that the access was not performed, and a read then carries zero.
   // Each pulse starts a whole number of core_clk edges plus a fraction of a
@@ -1662,6 +1769,10 @@ module vpu_cluster_tb;
       "zero_length": begin
         cycle_budget += 60000;
         run_zero_length();
+      end
+      "far_ahead": begin
+        cycle_budget += 60000;
+        run_far_ahead();
       end
       "ring_reset_race": begin
         cycle_budget += 300000;
