@@ -28,7 +28,8 @@ repository, named in the last column.
        last R beat. Indexed accesses overlap everything. Every store uses
        AWID 0.
      - Murphi ordering model (``make model``); ``+test=stride`` (the case
-       above) and ``+test=random``
+       above), ``+test=random`` and ``+test=far_ahead`` (a store over a load
+       whose read data is held, 141 sequence numbers after it)
    * - 2
      - A core reset alone leaves the AXI link out of step: after AW and 5 of
        16 W beats the subordinate still expects 11 beats and takes the next

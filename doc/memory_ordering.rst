@@ -328,6 +328,22 @@ it, and a unit ran more than 128 sequence numbers ahead of the other.
        stored addresses. The last load must return the new data. (The check
        made for the empty load must not release the next one.)
    * - Unit far ahead
-     - A load whose data takes 3,000 cycles, 200 non-overlapping stores, a
-       store over the load's addresses and the same load again. The first
-       load must return the old data and the second the new.
+     - A store whose B comes 2,500 cycles late, 140 one-burst loads
+       elsewhere, then a load of the stored addresses 141 sequence numbers
+       after the store, where a compare without the limit takes the store
+       for the younger. At most 63 load bursts may leave before the B, and
+       the last load must return the new data. Then a load whose first read
+       beat comes 2,500 cycles late, 140 one-burst stores elsewhere, a store
+       over the load's addresses and the same load again. At most 63 store
+       bursts may leave before the read beat, the first load must return the
+       old data and the second the new.
+
+The testbench runs the last case as ``+test=far_ahead``, in the run ``stride,far_ahead``. The loads reach
+the limit: 63 load bursts leave before the store's B, and the next load waits for it. The stores stop at 15
+bursts before the load's read beat, well short of it. The held load's instruction stays in lane 0 until its
+data arrives, the lane retires in program order with at most 16 instructions in flight and then holds four
+more in its instruction queue, and ``vfu`` numbers an operation only when the lanes take it. A scratch build
+that read the units' leads at each accepted operation found stores at most 19 sequence numbers ahead of the
+oldest load over every run of the bench, and loads 63 ahead of the oldest store in this case and at most 8 in
+every other run (run record "Mutants of the first passing bench", section "The load unit's sequence
+limit"). No run reaches the store unit's limit from the ports.

@@ -205,3 +205,49 @@ removed from ``signoff/pending``::
 
 The control draw's survivors 91, 106 and 113 were not looked at, since that
 item passes.
+
+The load unit's sequence limit
+------------------------------
+
+A one-line fault outside sign-off's draw: ``rtl/vlu.sv`` without the line ``assign lead = op.seq -
+st_oldest_seq;``, so the load unit's lead over the oldest store is undriven and its limit of 64 sequence
+numbers (Memory ordering, Ranges and ages) stops nothing. It was applied to a scratch copy of the sources and
+the bench built with sign-off's own Verilator command for it. The twelve runs of commit 9455614 all gave
+``BENCH PASS`` on it (``+verilator+seed+1``). A scratch build of the bench that read both units' leads at
+every accepted operation showed why: no run took a load more than 8 sequence numbers ahead of the oldest
+store, and the unit's compare goes wrong only at 128 and above.
+
+Commit 0a89ca5 adds ``+test=far_ahead`` and runs it after ``stride``, in the run ``stride,far_ahead``,
+because the bench already has the twelve runs that sign-off allows. It holds a store's write response for
+2,500 cycles behind 140 one-burst loads elsewhere and then a load of the stored addresses 141 sequence
+numbers later, and fails when more than 63 load bursts leave before the write response. Its second part
+holds a load's first read beat for 2,500 cycles behind 140 stores and a store over the load's addresses.
+Both parts check every memory word against the bench's program-order model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Build
+     - ``+test=stride,far_ahead``
+   * - RTL
+     - ``63 load bursts issued before the store's write response``, ``15 store bursts issued before the load's
+       first read beat``, all 4096 memory words match in both parts, ``BENCH PASS``
+   * - Fault, first draft of the test (data checked, burst count after the program)
+     - ``ERROR case far ahead: 140 loads past a store with its write response late: 2 memory words differ
+       from mem_expect``: the last load read the old data at 0x4000; the same with Verilator seeds 1, 2, 3,
+       7 and 42
+   * - Fault, the test as committed
+     - ``ERROR 141 load bursts issued before the write response of the store ahead of them, at most 63
+       allowed (cycle 12942)``, ``BENCH FAIL``
+
+The stores of the second part stop at 15 bursts, and over every run of the bench (scratch build as above)
+a store was accepted at most 19 sequence numbers ahead of the oldest load: the held load's instruction keeps
+lane 0's 16 in-flight tags and then its instruction queue full, so the store unit's own limit is not reached,
+as the reason for mutant 4 above says.
+
+On commit 0a89ca5 ``make bench-cluster`` passed (lock, design, bench 16 of 16, coverage with lines 99.842%
+and branches 99.412%, mutants 26 of 30 and 19 of 20 with the survivors 4, 18, 20, 30 and 105), and so did
+``make bench-lane`` (lock, design, bench, coverage). The gate-level runs of the new run were not made: they
+need both levels' netlists from a layout, and the fourteenth full pass's whole runs ran the bench before
+this test.

@@ -83,7 +83,9 @@ Closed at this stage:
   whatever the subordinate does with `AWREADY` (`axi_wfirst`); zero-length memory operations leave the
   operation table (`zero_length`); a ring access across a core reset is answered done only if performed
   (`ring_reset_race`); every flip-flop of the top but the reset synchronizer stages is on a scan chain (the
-  floorplan and scan check).
+  floorplan and scan check); the load unit takes no load 64 or more sequence numbers ahead of the oldest
+  store (`far_ahead`, run `stride,far_ahead` since 0a89ca5: 63 load bursts leave before a write response
+  held 2,500 cycles, and a load of the stored addresses 141 sequence numbers later reads the new data).
 - The lane: SIGNOFF PASS in one whole run, with IR drop, its own clock tree and 53% utilization; the twelfth
   pass's `--release` run, with the same recorded figures, passed.
 - The cluster: every sign-off check but `size` passes in one whole run, among them DRC, LVS, routing, clocks
@@ -140,7 +142,12 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   inputs, so it waits for the next rebuild of the lane.
 - Mutants: the cluster's draw leaves five survivors (26 of 30 and 19 of 20 caught), each shown in a scratch
   build to change nothing at the ports (run records "Mutants of the first passing bench" and "Thirteenth full
-  pass: repairs and a new layout").
+  pass: repairs and a new layout"). The store unit's own sequence limit is reached by no bench run (stores
+  at most 19 ahead of the oldest load, since the lanes retire in program order), so `far_ahead` checks it
+  only in the direction of the loads.
+- The gate-level runs of `stride,far_ahead` have not been made: they need both levels' netlists from a
+  layout, and the fourteenth full pass's whole runs ran the bench before `far_ahead` (0a89ca5). Its RTL run,
+  coverage and mutants pass (`make bench-cluster`, `make bench-lane`).
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
 - CI (`.ci/run`) passed in a dry run on 8c452cf (about 18 minutes), in a clean clone with an empty HOME.
 
