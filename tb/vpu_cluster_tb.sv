@@ -1292,6 +1292,30 @@ module vpu_cluster_tb;
       model_sreg[i] = '0;
   endfunction
 
+  // power-up for a directed program, with nothing known in the models of the registers and instruction memory
+  task automatic power_up_directed();
+    power_up("");
+    clear_model_registers();
+    foreach (model_imem[i])
+      model_imem[i] = '0;
+  endtask
+
+  // a pattern in the bench memory's first words, from each element's index
+  function automatic void fill_pattern(int words);
+    for (int word = 0; word < words; word++)
+      for (int q = 0; q < 4; q++)
+        u_mem.mem[word][32*q +: 32] = 32'h9E3779B1 * 32'(4 * word + q) ^ 32'h5BD1E995;
+  endfunction
+
+  // a program of one block that loads register vd through address register areg
+  task automatic load_register(int vd, int areg, logic [31:0] address, int length, string what);
+    queue_areg(areg, address);
+    queue_imem(0, instr(OP_VLD, vd, 0, 0, areg));
+    queue_imem(1, instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(0, length);
+    run_program(what);
+  endtask
+
   // reset the core between programs, which keeps the vector registers and instruction memory
   task automatic restart_core();
     mid_cycle();
@@ -1304,21 +1328,14 @@ module vpu_cluster_tb;
   // never completes the store, and the watchdog ends the run.
   task automatic run_axi_write_first();
     u_mem.write_first = 1;
-    power_up("");
-    clear_model_registers();
-    foreach (model_imem[i])
-      model_imem[i] = '0;
+    power_up_directed();
 
     // load v1 from a known pattern
     for (int word = 0; word < 4; word++)
       u_mem.mem[12'h200 + word] = {32'h9E3779B1 * 32'(4 * word + 3), 32'h9E3779B1 * 32'(4 * word + 2),
                                    32'h9E3779B1 * 32'(4 * word + 1), 32'h9E3779B1 * 32'(4 * word)};
     u_mem.keep_as_expected();
-    queue_areg(2, 32'h0000_2000);
-    queue_imem(0, instr(OP_VLD, 1, 0, 0, 2));
-    queue_imem(1, instr(OP_STOP, 0, 0, 0, 0));
-    queue_fetch(0, 16);
-    run_program("load of v1");
+    load_register(1, 2, 32'h0000_2000, 16, "load of v1");
 
     // store v1 from a fresh core reset
     restart_core();
@@ -1358,15 +1375,10 @@ module vpu_cluster_tb;
   // whose data is checked.
   task automatic run_zero_length();
     int registers [$];
-    power_up("");
-    clear_model_registers();
-    foreach (model_imem[i])
-      model_imem[i] = '0;
+    power_up_directed();
 
     // write a pattern below 0x3800 and the index table at 0x3800
-    for (int word = 0; word < 12'h380; word++)
-      for (int q = 0; q < 4; q++)
-        u_mem.mem[word][32*q +: 32] = 32'h9E3779B1 * 32'(4 * word + q) ^ 32'h5BD1E995;
+    fill_pattern(12'h380);
     for (int e = 0; e < 128; e++)
       u_mem.mem[12'h380 + e / 4][32*(e % 4) +: 32] = 32'((e * 37) % 128 * 4);
     u_mem.keep_as_expected();
@@ -1502,30 +1514,37 @@ module vpu_cluster_tb;
   localparam int FAR_LIMIT = 63;
   localparam int FAR_HELD_CYCLES = 2500;
 
+  function automatic void check_far_ahead(int bursts, string what);
+    note($sformatf("%0d %s", bursts, what));
+    if (bursts > FAR_LIMIT)
+      fail($sformatf("%0d %s, at most %0d allowed", bursts, what, FAR_LIMIT));
+  endfunction
+
+  // one block at VL 8 from word 0: the held operation, FAR_OPS of another, then the rest
+  function automatic void queue_far_block(logic [63:0] held, logic [63:0] repeated, logic [63:0] rest [$]);
+    queue_imem(0, held);
+    for (int n = 1; n <= FAR_OPS; n++)
+      queue_imem(n, repeated);
+    foreach (rest[i])
+      queue_imem(FAR_OPS + 1 + i, rest[i]);
+    queue_imem(FAR_OPS + 1 + rest.size(), instr(OP_STOP, 0, 0, 0, 0));
+    queue_fetch(0, 8);
+  endfunction
+
   task automatic run_far_ahead();
     int ar_base;
     int aw_base;
     int b_base;
-    int ahead;
     u_mem.random_timing = 0;
     u_mem.interleave = 0;
     u_mem.write_delay = 0;
     u_mem.hold_beat = -1;
-    power_up("");
-    clear_model_registers();
-    foreach (model_imem[i])
-      model_imem[i] = '0;
+    power_up_directed();
 
     // a pattern below 0x4000, and v1 from 0x2000
-    for (int word = 0; word < 12'h400; word++)
-      for (int q = 0; q < 4; q++)
-        u_mem.mem[word][32*q +: 32] = 32'h85EBCA6B * 32'(4 * word + q) ^ 32'hC2B2AE35;
+    fill_pattern(12'h400);
     u_mem.keep_as_expected();
-    queue_areg(1, 32'h0000_2000);
-    queue_imem(0, instr(OP_VLD, 1, 0, 0, 1));
-    queue_imem(1, instr(OP_STOP, 0, 0, 0, 0));
-    queue_fetch(0, 8);
-    run_program("far ahead: load of v1");
+    load_register(1, 1, 32'h0000_2000, 8, "far ahead: load of v1");
 
     // loads past a store whose write response comes FAR_HELD_CYCLES late:
     // v1 to 0x4000, FAR_OPS loads from 0x1000, a load of 0x4000 into v3 and
@@ -1534,16 +1553,10 @@ module vpu_cluster_tb;
     queue_areg(2, 32'h0000_4000);
     queue_areg(3, 32'h0000_1000);
     queue_areg(4, 32'h0000_6000);
-    queue_imem(0, instr(OP_VST, 1, 0, 0, 2));
-    for (int n = 1; n <= FAR_OPS; n++)
-      queue_imem(n, instr(OP_VLD, 2, 0, 0, 3));
-    queue_imem(FAR_OPS + 1, instr(OP_VLD, 3, 0, 0, 2));
-    queue_imem(FAR_OPS + 2, instr(OP_VST, 3, 0, 0, 4));
-    queue_imem(FAR_OPS + 3, instr(OP_STOP, 0, 0, 0, 0));
-    queue_fetch(0, 8);
+    queue_far_block(instr(OP_VST, 1, 0, 0, 2), instr(OP_VLD, 2, 0, 0, 3),
+                    '{instr(OP_VLD, 3, 0, 0, 2), instr(OP_VST, 3, 0, 0, 4)});
     ar_base = u_mem.ar_count;
     b_base = u_mem.b_count;
-    ahead = -1;
     fork
       run_program($sformatf("far ahead: %0d loads past a store with its write response late", FAR_OPS));
       begin
@@ -1551,11 +1564,7 @@ module vpu_cluster_tb;
           @(posedge core_clk);
           #(period_ns * 0.3);
         end
-        ahead = u_mem.ar_count - ar_base;
-        note($sformatf("%0d load bursts issued before the store's write response", ahead));
-        if (ahead > FAR_LIMIT)
-          fail($sformatf("%0d load bursts issued before the write response of the store ahead of them, at most %0d allowed",
-                         ahead, FAR_LIMIT));
+        check_far_ahead(u_mem.ar_count - ar_base, "load bursts issued before the store's write response");
       end
     join
 
@@ -1567,19 +1576,12 @@ module vpu_cluster_tb;
     queue_areg(6, 32'h0000_5000);
     queue_areg(7, 32'h0000_6100);
     queue_areg(0, 32'h0000_6200);
-    queue_imem(0, instr(OP_VLD, 5, 0, 0, 5));
-    for (int n = 1; n <= FAR_OPS; n++)
-      queue_imem(n, instr(OP_VST, 1, 0, 0, 6));
-    queue_imem(FAR_OPS + 1, instr(OP_VST, 1, 0, 0, 5));
-    queue_imem(FAR_OPS + 2, instr(OP_VLD, 6, 0, 0, 5));
-    queue_imem(FAR_OPS + 3, instr(OP_VST, 5, 0, 0, 7));
-    queue_imem(FAR_OPS + 4, instr(OP_VST, 6, 0, 0, 0));
-    queue_imem(FAR_OPS + 5, instr(OP_STOP, 0, 0, 0, 0));
-    queue_fetch(0, 8);
+    queue_far_block(instr(OP_VLD, 5, 0, 0, 5), instr(OP_VST, 1, 0, 0, 6),
+                    '{instr(OP_VST, 1, 0, 0, 5), instr(OP_VLD, 6, 0, 0, 5), instr(OP_VST, 5, 0, 0, 7),
+                      instr(OP_VST, 6, 0, 0, 0)});
     u_mem.hold_beat = 0;
     u_mem.hold_cycles = FAR_HELD_CYCLES;
     aw_base = u_mem.aw_count;
-    ahead = -1;
     fork
       run_program($sformatf("far ahead: %0d stores past a load with its read data late", FAR_OPS));
       begin
@@ -1587,11 +1589,7 @@ module vpu_cluster_tb;
           @(posedge core_clk);
           #(period_ns * 0.3);
         end
-        ahead = u_mem.aw_count - aw_base;
-        note($sformatf("%0d store bursts issued before the load's first read beat", ahead));
-        if (ahead > FAR_LIMIT)
-          fail($sformatf("%0d store bursts issued before the read data of the load ahead of them, at most %0d allowed",
-                         ahead, FAR_LIMIT));
+        check_far_ahead(u_mem.aw_count - aw_base, "store bursts issued before the load's first read beat");
       end
     join
   endtask
