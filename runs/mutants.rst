@@ -237,16 +237,16 @@ Both parts check every memory word against the bench's program-order model.
      - ``ERROR case far ahead: 140 loads past a store with its write response late: 2 memory words differ
        from mem_expect``: the last load read the old data at 0x4000; the same with Verilator seeds 1, 2, 3,
        7 and 42
-   * - Fault, the test as committed
-     - ``ERROR 141 load bursts issued before the write response of the store ahead of them, at most 63
-       allowed (cycle 12942)``, ``BENCH FAIL``
+   * - Fault, the test as it stands (0900763)
+     - ``ERROR 141 load bursts issued before the store's write response, at most 63 allowed (cycle
+       12942)``, ``BENCH FAIL``
 
 The stores of the second part stop at 15 bursts, and over every run of the bench (scratch build as above)
 a store was accepted at most 19 sequence numbers ahead of the oldest load: the held load's instruction keeps
 lane 0's 16 in-flight tags and then its instruction queue full, so the store unit's own limit is not reached,
 as the reason for mutant 4 above says.
 
-On commit 0a89ca5 ``make bench-cluster`` passed (lock, design, bench 16 of 16, coverage with lines 99.842%
+On commit 0900763 ``make bench-cluster`` passed (lock, design, bench 16 of 16, coverage with lines 99.842%
 and branches 99.412%, mutants 26 of 30 and 19 of 20 with the survivors 4, 18, 20, 30 and 105), and so did
 ``make bench-lane`` (lock, design, bench, coverage). The gate-level runs of the new run were not made: they
 need both levels' netlists from a layout, and the fourteenth full pass's whole runs ran the bench before
