@@ -149,7 +149,7 @@ Open (each with its best figure above and its cause in `signoff/pending` or the 
   layout, and the fourteenth full pass's whole runs ran the bench before `far_ahead` (0a89ca5). Its RTL run,
   coverage and mutants pass (`make bench-cluster`, `make bench-lane`).
 - Icarus 13 cannot elaborate the lane sources, so the four-state check runs on the Yosys-elaborated RTL.
-- CI (`.ci/run`) passed in a dry run on 8c452cf (about 18 minutes), in a clean clone with an empty HOME.
+- CI (`.ci/run`) passed in a dry run on 62a9f8f (about 19 minutes), in a clean clone with an empty HOME.
 
 ## Using the repository
 
